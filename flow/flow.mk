@@ -5,6 +5,7 @@ PLATFORM_DIR ?= $(ORFS_HOME)/platforms/asap7
 FLOW_BUILD_DIR ?= $(FLOW_ROOT)/build/tte
 RTL_DIR ?= $(FLOW_ROOT)/rtl
 NUM_CORES ?= 8
+ROUTE_CORES ?= 10
 OPENROAD ?= openroad
 
 # DFFHQx4 has no scan twin, and the platform resets this list, so it is set here on every call
@@ -115,14 +116,16 @@ OPENROAD_LAYOUT = cd $(FLOW_BUILD_DIR) && $(LAYOUT_ENV) $(OPENROAD) -exit -no_sp
 
 CTS_INPUTS = $(FLOW_BUILD_DIR)/3_place.odb $(FLOW_ROOT)/flow/scripts/cts.tcl $(FLOW_ROOT)/flow/scripts/scan_order.tcl \
   $(FLOW_ROOT)/constraints/tte_func.sdc $(FLOW_ROOT)/constraints/tte_common.tcl
-ROUTE_INPUTS = $(FLOW_BUILD_DIR)/4_cts.odb $(FLOW_ROOT)/flow/scripts/route.tcl \
+GRT_INPUTS = $(FLOW_BUILD_DIR)/4_cts.odb $(FLOW_ROOT)/flow/scripts/global_route.tcl \
   $(FLOW_ROOT)/constraints/tte_func.sdc $(FLOW_ROOT)/constraints/tte_common.tcl
+ROUTE_INPUTS = $(FLOW_BUILD_DIR)/5_1_global_route.odb $(FLOW_ROOT)/flow/scripts/route.tcl
 FINAL_INPUTS = $(FLOW_BUILD_DIR)/5_route.odb $(FLOW_ROOT)/flow/scripts/final.tcl \
   $(FLOW_ROOT)/flow/scripts/timing_view.tcl \
   $(FLOW_ROOT)/constraints/tte_func.sdc $(FLOW_ROOT)/constraints/tte_common.tcl
 
-.PHONY: cts route final
+.PHONY: cts grt route final
 cts: $(FLOW_BUILD_DIR)/4_cts.odb
+grt: $(FLOW_BUILD_DIR)/5_1_global_route.odb
 route: $(FLOW_BUILD_DIR)/5_route.odb
 final: $(FLOW_BUILD_DIR)/6_final.gds
 
@@ -130,9 +133,16 @@ $(FLOW_BUILD_DIR)/4_cts.odb: $(FLOW_BUILD_DIR)/cts.inputs
 	@echo "cts: $(FLOW_BUILD_DIR)/4_cts.log"
 	@$(OPENROAD_LAYOUT) -log 4_cts.log $(FLOW_ROOT)/flow/scripts/cts.tcl
 
+$(FLOW_BUILD_DIR)/5_1_global_route.odb: $(FLOW_BUILD_DIR)/grt.inputs
+	@echo "global route: $(FLOW_BUILD_DIR)/5_1_global_route.log"
+	@$(OPENROAD_LAYOUT) -log 5_1_global_route.log $(FLOW_ROOT)/flow/scripts/global_route.tcl
+
+# Detailed routing holds most of the machine's memory at this size (about
+# 38 GB at 10 threads), so its thread count is set on its own.
 $(FLOW_BUILD_DIR)/5_route.odb: $(FLOW_BUILD_DIR)/route.inputs
 	@echo "route: $(FLOW_BUILD_DIR)/5_route.log"
-	@$(OPENROAD_LAYOUT) -log 5_route.log $(FLOW_ROOT)/flow/scripts/route.tcl
+	@cd $(FLOW_BUILD_DIR) && $(LAYOUT_ENV) $(OPENROAD) -exit -no_splash -threads $(ROUTE_CORES) \
+	  -log 5_route.log $(FLOW_ROOT)/flow/scripts/route.tcl
 
 # The final stage writes the layout and GDS, then one timing view a corner,
 # each in a session of its own.
@@ -145,5 +155,6 @@ $(FLOW_BUILD_DIR)/6_final.gds: $(FLOW_BUILD_DIR)/final.inputs
 	done
 
 $(FLOW_BUILD_DIR)/cts.inputs: $(FLOW_BUILD_DIR)/3_place.odb
-$(FLOW_BUILD_DIR)/route.inputs: $(FLOW_BUILD_DIR)/4_cts.odb
+$(FLOW_BUILD_DIR)/grt.inputs: $(FLOW_BUILD_DIR)/4_cts.odb
+$(FLOW_BUILD_DIR)/route.inputs: $(FLOW_BUILD_DIR)/5_1_global_route.odb
 $(FLOW_BUILD_DIR)/final.inputs: $(FLOW_BUILD_DIR)/5_route.odb

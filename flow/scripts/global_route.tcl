@@ -1,0 +1,107 @@
+suppress_message STA 1212
+
+# corners
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+
+read_db $::env(STAGE_DIR)/4_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS_DIR)/tte_func.sdc
+
+foreach pattern $::env(DONT_USE_CELLS) {
+  set_dont_use [get_lib_cells $pattern]
+}
+
+# parasitics
+source $::env(SET_RC)
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+set_wire_rc -clock -layer M5
+
+# Signals are routed on M2 to M7 and the clock on M4 to M7. M1 carries the
+# cell pins and rails, and the detailed router still reaches it for pin
+# access. M8 and M9 belong to the supply grid.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M5 0.25
+
+# Over the macro row M6 is the only horizontal layer left to signals, so it
+# keeps its full capacity there and everywhere else.
+set_global_routing_layer_adjustment M6-M7 0.0
+
+# global route
+# An attempt that leaves overflow stops the stage before detailed routing,
+# with the congestion report beside the saved database.
+utl::teeStringBegin
+set failed [catch {
+  global_route -congestion_iterations 50 \
+    -congestion_report_file $::env(STAGE_DIR)/5_route_congestion.rpt -verbose
+} message]
+set global_route_log [utl::teeStringEnd]
+set overflow "n/a"
+if {[regexp -line {^Total\s+\d+\s+\d+\s+\S+%\s+(\d+)} $global_route_log -> overflow]} {
+  puts "global route overflow: $overflow"
+}
+if {$failed} {
+  write_db $::env(STAGE_DIR)/5_route_failed.odb
+  error "global route left overflow ($overflow), see 5_route_congestion.rpt: $message"
+}
+
+# repair on global route parasitics
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+if {$::env(SETUP_REPAIR)} {
+  repair_timing -setup -verbose
+}
+
+# hold repair
+# The test controls are freed, as after the tree, so that every mode gets
+# its hold repair.
+set test_controls [list [get_ports test_mode] [get_ports scan_en] [get_ports trst_n]]
+set bist_select [get_pins {u_mbist.*run*/QN}]
+foreach control [concat $test_controls $bist_select] {
+  unset_case_analysis $control
+}
+# The platform bars the HB delay cells with every other *xp* cell. Hold
+# repair takes them back, because one delay cell does the work of two or
+# three buffers and the hold cells would otherwise push the cell count past
+# its ceiling.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin 10 -verbose
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+foreach control $test_controls {
+  set_case_analysis 0 $control
+}
+set_case_analysis 1 $bist_select
+
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/5_route_congestion_repair.rpt
+
+# antennas
+# The ASAP7 technology LEF states no antenna rules and the kit has no diode
+# cell, so on this kit both steps find nothing.
+repair_antennas -iterations 5
+check_placement -verbose
+estimate_parasitics -global_routing
+
+write_db $::env(STAGE_DIR)/5_1_global_route.odb
+
+# global route report
+set report [open $::env(STAGE_DIR)/5_1_global_route.rpt w]
+puts $report [format "%-24s %9s" "global route overflow" $overflow]
+foreach corner {slow fast} {
+  set scene [sta::find_scene $corner]
+  puts $report [format "%-24s %9.1f ps" "grt setup wns $corner" \
+    [expr {1e12 * min(0, [sta::worst_slack_scene $scene max])}]]
+  puts $report [format "%-24s %9.1f ps" "grt setup tns $corner" \
+    [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}]]
+  puts $report [format "%-24s %9.1f ps" "grt hold wns $corner" \
+    [expr {1e12 * min(0, [sta::worst_slack_scene $scene min])}]]
+}
+close $report
