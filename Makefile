@@ -73,3 +73,6 @@ signoff: final
 bump-sources: $(FLOW_BUILD_DIR)/2_pdn.odb
 	BUMP_DB=$< BUMP_OUT=signoff/tte_power_workload.toml BUMP_MODE=func BUMP_WORKLOAD="+test=workload +seed=1" \
 	  $(OPENROAD) -exit -no_splash scripts/bump_sources.tcl
+	BUMP_DB=$< BUMP_OUT=signoff/tte_power_shift.toml BUMP_MODE=shift \
+	  BUMP_WORKLOAD="+test=shift +seed=1 +period_ns=10 +reg_period_ns=10" \
+	  $(OPENROAD) -exit -no_splash scripts/bump_sources.tcl

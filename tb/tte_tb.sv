@@ -86,6 +86,9 @@ module tte_tb;
   real   period_ns;
   int    core_high_ps;
   int    core_low_ps;
+  real   reg_period_ns;
+  int    reg_high_ps = 2000;
+  int    reg_low_ps = 2000;
 
   prng rng;
   prng junk_rng;
@@ -114,11 +117,23 @@ module tte_tb;
     end
   end
 
+  // A reg_clk period given by plusarg starts with the phase of core_clk, so that equal
+  // periods share every edge, as the one tester clock of scan shift does.
   initial begin
     reg_clk = 0;
-    #(1.37ns);
-    forever begin
-      #(2.0ns) reg_clk = ~reg_clk;
+    if ($value$plusargs("reg_period_ns=%f", reg_period_ns)) begin
+      reg_high_ps = $rtoi(reg_period_ns * 1000.0 + 0.5) / 2;
+      reg_low_ps = $rtoi(reg_period_ns * 1000.0 + 0.5) - reg_high_ps;
+      #(0.25ns);
+      forever begin
+        #(reg_low_ps * 1ps) reg_clk = 1;
+        #(reg_high_ps * 1ps) reg_clk = 0;
+      end
+    end else begin
+      #(1.37ns);
+      forever begin
+        #(2.0ns) reg_clk = ~reg_clk;
+      end
     end
   end
 
@@ -3217,6 +3232,129 @@ module tte_tb;
     end_case("random mix");
   endtask
 
+  // scan shift
+  localparam int CHAIN_LIMIT = 3000;
+  localparam int SHIFT_CYCLES = 4 * CHAIN_LIMIT;
+
+  logic [7:0] shift_sent[SHIFT_CYCLES];
+  logic [7:0] shift_seen[SHIFT_CYCLES];
+  realtime    core_rise_at = 0;
+  realtime    reg_rise_at = 0;
+
+  always @(posedge core_clk) begin
+    core_rise_at = $realtime;
+  end
+
+  always @(posedge reg_clk) begin
+    reg_rise_at = $realtime;
+  end
+
+  // scan_out sampled at a falling edge shows the bit applied as many falling edges
+  // earlier as the chain has flip-flops, inverted for an odd count of inversions
+  function automatic int chain_length(input int chain, output bit inverted);
+    bit same;
+    for (int length = 1; length <= CHAIN_LIMIT; length++) begin
+      for (int polarity = 0; polarity < 2; polarity++) begin
+        same = 1;
+        for (int j = length; j < SHIFT_CYCLES && same; j++) begin
+          same = shift_seen[j][chain] === (shift_sent[j - length][chain] ^ polarity[0]);
+        end
+        if (same) begin
+          inverted = polarity[0];
+          return length;
+        end
+      end
+    end
+    inverted = 0;
+    return 0;
+  endfunction
+
+  task automatic test_shift();
+    int start_cycle;
+    int held;
+    int length;
+    bit low;
+    bit inverted;
+    bit apart;
+    logic [319:0] captured;
+    watchdog_cycles = SHIFT_CYCLES + 4000;
+
+    // test mode, with the TAP held in Test-Logic-Reset
+    begin_case();
+    init_pins();
+    repeat (8) @(negedge core_clk);
+    test_mode = 1;
+    scan_en = 1;
+    repeat (8) @(negedge core_clk);
+
+    // The resets are inactive during the shift, as ATPG holds them, so that the logic
+    // between the chains toggles as it will on the tester.
+    core_rst_n = 1;
+    reg_rst_n = 1;
+    $display("scan shift: core_clk %0d ps, reg_clk %0d ps, tck 20000 ps, %0d cycles", core_high_ps + core_low_ps,
+             reg_high_ps + reg_low_ps, SHIFT_CYCLES);
+
+    // random pattern into every chain
+    start_cycle = core_cycle;
+    apart = 0;
+    for (int j = 0; j < SHIFT_CYCLES; j++) begin
+      @(negedge core_clk);
+      shift_seen[j] = scan_out;
+      if (!apart && reg_rise_at != core_rise_at) begin
+        apart = 1;
+        fail($sformatf("reg_clk rose at %0.3f ns and core_clk at %0.3f ns, not from one tester clock", reg_rise_at,
+                       core_rise_at));
+      end
+      if (tdo !== 1'b0) begin
+        fail($sformatf("tdo is %b with the TAP held in reset", tdo));
+      end
+      shift_sent[j] = 8'(rng.next());
+      scan_in = shift_sent[j];
+    end
+    @(negedge core_clk);
+    scan_en = 0;
+    scan_in = 0;
+    $display("scan shift: cycles %0d to %0d", start_cycle, core_cycle);
+
+    // The RTL ties scan_out low, so either every port stays low or every one is a chain.
+    held = 0;
+    for (int c = 0; c < 8; c++) begin
+      low = 1;
+      foreach (shift_seen[j]) begin
+        low &= shift_seen[j][c] === 1'b0;
+      end
+      if (low) begin
+        held++;
+      end else begin
+        length = chain_length(c, inverted);
+        if (length == 0) begin
+          fail($sformatf("scan_out[%0d] repeats scan_in[%0d] at no delay up to %0d cycles", c, c, CHAIN_LIMIT));
+        end else begin
+          $display("chain %0d: %0d flip-flops, inversion %0d, %0d bits compared", c, length, inverted,
+                   SHIFT_CYCLES - length);
+        end
+      end
+    end
+    if (held == 8) begin
+      $display("scan_out stays low on every port: no chains in this view");
+    end else if (held > 0) begin
+      fail($sformatf("scan_out stays low on %0d of 8 ports while the others shift", held));
+    end
+    end_case("scan shift into all eight chains");
+
+    // mission mode after a full reset
+    begin_case();
+    test_mode = 0;
+    power_up();
+    reg_expect(ADDR_ID, ID_VALUE, "ID after scan shift");
+    tap_select(4'h1);
+    tap_dr(32, 0, captured);
+    if (captured[31:0] !== IDCODE) begin
+      fail($sformatf("IDCODE %08h after scan shift", captured[31:0]));
+    end
+    end_case("reset into mission mode after scan shift");
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
@@ -3242,6 +3380,7 @@ module tte_tb;
       "bist":         test_bist(0);
       "bist_stuck":   test_bist(1);
       "random":       test_random();
+      "shift":        test_shift();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
