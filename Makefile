@@ -10,6 +10,7 @@ RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('desi
 
 include flow/flow.mk
 include flow/scan.mk
+include flow/bist.mk
 
 .PHONY: all ci lint bench function early xcheck xcheck-bad model signoff bump-sources
 
@@ -57,17 +58,20 @@ xcheck-bad: $(XCHECK_DIR)/tte_xcheck
 model:
 	$(MAKE) -C model all
 
-# sign-off of the final layout: the project's own checks, then the signoff command in every mode
+# sign-off of the final layout: the project's own checks, then the signoff command in every mode,
+# and power and IR drop once more on the scan shift workload (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
 FINAL_ODB = $(FLOW_BUILD_DIR)/6_final.odb
 FINAL_NETLIST = $(FLOW_BUILD_DIR)/6_final.v
 FINAL_CHECKS = XCHECK_NETLIST=$(FINAL_NETLIST) XCHECK_DIR=build/xcheck-final \
-  SCAN_DB=$(FINAL_ODB) SCAN_NETLIST=$(FINAL_NETLIST) SCAN_DIR=build/scan-final
+  SCAN_DB=$(FINAL_ODB) SCAN_NETLIST=$(FINAL_NETLIST) SCAN_DIR=build/scan-final \
+  BIST_NETLIST=$(FINAL_NETLIST) BIST_DIR=build/bist-final
 
 signoff: final
 	@$(STAGE_ENV) CHECK_DB=$(FINAL_ODB) $(OPENROAD) -exit -no_splash $(FLOW_ROOT)/scripts/check_placement.tcl
 	scripts/slvt_share $(FINAL_NETLIST)
-	$(MAKE) $(FINAL_CHECKS) xcheck xcheck-bad scan-check scan-check-bad scan scan-bad
-	$(SIGNOFF) --out build/signoff/tte
+	$(MAKE) $(FINAL_CHECKS) xcheck xcheck-bad scan-check scan-check-bad scan scan-bad bist-netlist bist-netlist-bad
+	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/tte
+	$(SIGNOFF) -D variant=shift --only power,ir --out build/signoff/tte-shift
 
 # power sources of the sign-off configuration, from the bumps over the grid
 bump-sources: $(FLOW_BUILD_DIR)/2_pdn.odb
