@@ -98,7 +98,9 @@ TYPICAL_LIBS = $(foreach vt,$(VT_TAGS),$(foreach group,$(subst _SS_,_TT_,$(SLOW_
 CELL_GDS = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # Fill is placed per threshold flavour, so each flavour needs its own cells.
-FILL_NAMES = FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10
+# It goes in after detailed routing, and the decap cells carry M1 shapes that
+# can meet the router's M1 wires in the gaps, so only plain fillers are used.
+FILL_NAMES = FILLERxp5 FILLER
 FILL_CELLS = $(foreach vt,$(VT_TAGS),$(foreach name,$(FILL_NAMES),$(name)_ASAP7_75t_$(vt)))
 
 VIEW_CORNERS = slow typical fast
