@@ -17,9 +17,14 @@ endpoints are reassembled in a 32 KiB buffer first and then leave through the
 same realigner as unfragmented packets.
 
 The block is one flat level, ``tte``, built in ASAP7 with core_clk at 1.1 GHz
-(909 ps). It contains about 50,000 cells and 12 SRAM macros. The parameter
-``HDR_BEATS`` sets the header window depth in beats (default 5, legal 3 to 5).
-It sets the deepest header stack that can be terminated, not the rate.
+(909 ps). It contains about 91,000 cells after synthesis and 12 SRAM macros.
+The parameter ``HDR_BEATS`` sets the header window depth in beats (default 5,
+legal 3 to 5). It sets the deepest header stack that can be terminated, not
+the rate.
+
+The RTL is frozen from commit 4476133. A later change to it needs a reason
+from a sign-off report, a review finding or a failing test, and the commit
+that makes the change names that reason.
 
 The ports, the register map and the handshakes are given in the Interface
 document. The TAP instructions and the BIST records are given in the BIST
@@ -666,9 +671,13 @@ Macro placement
 All 12 macros stand along the north edge, flush with it. The buffer row holds
 the four banks, each a pair of 256 × 128 macros facing a shared pin channel,
 with the low half mirrored. The two termination ways are stacked in the
-north-west column (2 × 42 = 84 µm) with their pins facing west to the lookup
-logic. The context and link macros are stacked in the north-east corner
-(46.8 + 42 = 88.8 µm) with their pins facing the reassembly logic beside them.
+north-west column with their pins facing west to the lookup logic. The
+context and link macros are stacked in the north-east corner with their pins
+facing the reassembly logic beside them. Stacked macros stand one halo pair
+(2.16 µm) apart, so the columns are 42 + 2.16 + 42 = 86.16 µm and
+46.8 + 2.16 + 42 = 90.96 µm tall. Abutted ways break the M4 spacing rule,
+because the lowest output pin of a way lies 48 nm above its bottom edge
+(run R9).
 The macros take 16.72 + 8 × 16.72 + 33.25 = 184 µm of the 284 µm north edge.
 The remaining 100 µm hold the four pin channels, the halos, and the lookup and
 reassembly logic beside the end columns.

@@ -47,11 +47,11 @@ Lines from the first iteration of detailed routing::
 With 14,000 fewer cells the first iteration left more violations, not
 fewer, so the cell count is not their main cause. Most of them are on M2,
 where the router reaches the cell pins, in both runs. The global route
-stage gives M2 to M5 an adjustment of 0.25 and M6 and M7 none, against 0.5
-on every layer in the platform's defaults, and the detailed placement pads
-no cell, so global routing sees far more room than the detailed router
-finds. That is the first thing to change, judged by a detailed routing run
-of its own with nothing else on the machine.
+stage gives M2 to M5 an adjustment of 0.25 and M6 and M7 none, and the
+detailed placement pads no cell. The platform's own global route script
+also sets 0.25, on M2 to M7, so the adjustment is not far from the stock
+flow's. Run R9 continued from this global route and showed that the first
+iteration's count is no sign of failure.
 
 Not run: the rest of detailed routing, the final stage, extraction and
 sign-off.

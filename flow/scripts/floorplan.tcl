@@ -95,9 +95,12 @@ set back_gap [expr {2 * $halo}]
 set channel [expr {($core_width - $way_width - 8 * $bank_width - $context_width - 4 * $back_gap) / 6.0}]
 puts [format "macro channels %.2f um" $channel]
 
+# The lowest output pin of a way lies 48 nm above its bottom edge, too near
+# the obstruction of a way abutted below it for the M4 spacing rule, so the
+# ways stand apart like every other stacked pair.
 set x $channel
 place_at [lindex $ways 0] $x [expr {$core_height - $way_height}] R0
-place_at [lindex $ways 1] $x [expr {$core_height - 2 * $way_height}] R0
+place_at [lindex $ways 1] $x [expr {$core_height - 2 * $way_height - $back_gap}] R0
 set x [expr {$x + $way_width + $back_gap}]
 
 foreach {low high} $banks {
