@@ -69,7 +69,7 @@ FINAL_CHECKS = XCHECK_NETLIST=$(FINAL_NETLIST) XCHECK_DIR=build/xcheck-final \
 signoff: final
 	@$(STAGE_ENV) CHECK_DB=$(FINAL_ODB) $(OPENROAD) -exit -no_splash $(FLOW_ROOT)/scripts/check_placement.tcl
 	scripts/slvt_share $(FINAL_NETLIST)
-	$(MAKE) $(FINAL_CHECKS) xcheck xcheck-bad scan-check scan-check-bad scan scan-bad bist-netlist bist-netlist-bad
+	$(MAKE) $(FINAL_CHECKS) scan-chains xcheck xcheck-bad scan-check scan-check-bad scan scan-bad bist-netlist bist-netlist-bad
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/tte
 	$(SIGNOFF) -D variant=shift --only power,ir --out build/signoff/tte-shift
 

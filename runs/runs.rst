@@ -125,3 +125,48 @@ measures them has run.
      - 43,316 after the first iteration
      - not measured
      - Routing of the C8 clock tree (R8)
+   * - R9
+     - detailed route of the R8 global route
+     - -72.8 (final, extracted)
+     - -1.77
+     - -1.0 (slow corner)
+     - 0
+     - 1 after 60 iterations
+     - 31,321 (57%)
+     - Detailed routing of the R8 global route (R9)
+   * - S9
+     - final, GDS and sign-off in every mode
+     - -72.8 (func, SS); -430.3 in capture
+     - -1.77
+     - -236.9 (shift, SS)
+     - 0
+     - 1 routing marker, 522 DRC markers
+     - 31,321 (57%)
+     - Sign-off of the R9 layout (S9)
+   * - P8
+     - placement with the ways apart and four-row grid vias
+     - 4.3
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 30,012 (54%)
+     - no record; figures in the S9 record's closing lines
+   * - C9
+     - clock tree on P8
+     - -20.0
+     - -0.31
+     - 0.0
+     - not run
+     - not run
+     - 31,206 (56%)
+     - no record; 3,001 hold buffers
+   * - R10
+     - global route on C9; detailed route not started
+     - -51.2 (global route)
+     - -0.75
+     - 0.0
+     - 0
+     - not run
+     - not measured
+     - no record; 247 hold buffers at global route

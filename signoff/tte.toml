@@ -56,6 +56,49 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are stitched after global placement"
 
+# structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches where a scan chain passes from core_clk to reg_clk or back; they carry data only while scan_en is high"
+
+[[allow]]
+what = "constant_output"
+names = ["tx_meta[21]", "tx_meta[22]", "tx_meta[23]"]
+reason = "reserved bits of the packet result, driven low as the interface specifies"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "every register is a 32-bit word, so the byte offset of the address is ignored, as the interface specifies"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "other"
+from = ["u_regport.cross_addr"]
+to = ["scan_out"]
+reason = "the last flip-flop of scan chain 3 drives scan_out[3], which is read only in scan shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.mbist_done", "u_regport.cross_req", "u_regs.cross_ack", "u_tap.mbist_mask", "u_tap.mbist_start"]
+reason = "handshake of the register port between reg_clk and core_clk, BIST start and mask from tck and BIST done to tck, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.cross_we", "u_regport.cross_addr", "u_regport.cross_wdata"]
+reason = "held from the request until the acknowledge, and taken by core_clk only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.cross_rdata"]
+reason = "held from the acknowledge until the request falls, and taken by reg_clk only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.mbist_pass", "u_mbist.record_q"]
+reason = "the BIST result stops moving when done is set, and the TAP captures it only once done has passed its synchronizer"
+
 # coverage
 [[coverage.exclude]]
 module = "tte_frag"

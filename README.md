@@ -10,14 +10,16 @@ are reassembled in a 32 KiB buffer first. The block is one flat level, `tte`,
 in ASAP7 at 1.1 GHz (core_clk 909 ps) with 12 SRAM macros, scan and a memory
 BIST run through an IEEE 1149.1 TAP.
 
-![placed block, run P6: macros in blue, cells in grey](runs/p6_place.png)
+![routed block, run R9: M2 to M7 of the GDS](runs/r9_layout.png)
 
-The design is **not signed off**. The RTL passes all twelve bench runs, with
-coverage and mutants in CI, and the flow runs through placement with scan
-chains and through the clock tree. Global routing is clean, but detailed
-routing has not finished (runs R6 and R8), so the final stage, extraction
-and the full sign-off in every mode have not run yet. Nothing stands in
-`signoff/pending` yet, because no full sign-off run has listed the misses.
+The design is **not signed off**. The RTL is frozen from commit 4476133. The
+block has been taken to GDS once (runs R9 and S9), and `signoff run` has run
+in every mode on that layout: 21 checks pass and seven fail, each listed
+with its figure and cause in `signoff/pending`. The record is
+`runs/signoff.csv`. Two of the failures, the abutted termination ways and
+the tall M6 pads of the power grid, are corrected in the scripts and have run
+through global routing (runs P8, C9 and R10) but not through detailed
+routing, so the committed scripts do not rebuild the S9 layout exactly.
 
 ## Targets and results
 
@@ -27,24 +29,25 @@ and the full sign-off in every mode have not run yet. Nothing stands in
 | header rate | one 64-byte packet every 2 cycles | 2.00 cycles per header | bench workload run, commit 4476133 |
 | fragment rate | one fragment every 2 cycles while readout runs | 2.00 cycles per fragment | bench workload run, commit 4476133 |
 | BIST length | under 30,000 core_clk cycles | 23,180 through the TAP | bench bist run, commit 4476133 |
+| power | an input of the IR drop target | 88.7 mW on the traffic workload at TT (an estimate) | S9 |
 | BIST diagnosis | macro, address and bit of a failing cell | reported for one macro (bist_stuck) and for every macro (bist_stuck on u_macro) | bench, commit 4476133 |
-| bench | every run passes | 12 of 12 runs pass (signoff bench, 17 of 17 items) | CI check of commit 5ab1a09 |
-| coverage | 90% of lines and of branches | passed (99.56% and 99.56% before the last case was added), one written exclusion | signoff coverage, CI check of commit 5ab1a09 |
-| mutants | 26 of 30 and 14 of 20 caught | passed (28 of 30 and 17 of 20 before the last case was added) | signoff mutants, CI check of commit 5ab1a09 |
-| core_clk setup, func, slow corner | no negative slack (aim -45 ps after placement) | -4.8 ps after placement, -29.1 ps after the tree, -37.7 ps at global route | P7, C8, R8 |
-| hold, fast corner | no negative slack | met after the tree and at global route, with the chains ordered along the clock leaves (2,879 and 639 hold buffers); -15.9 ps after the tree with 17,126 buffers in placement order (C6) | C8, R8, C6 |
-| routing | no overflow, no DRC | global route without overflow (R6, R8); detailed routing has not finished (36,470 and 43,316 violations after the first iteration in R6 and R8) | R6, R8 |
-| clock pin slew | 60 ps at the typical corner | 83.5 ps, 120 of 27,527 clock pins over, with placement parasitics | C8 |
-| utilization | 54% at the start | 54% after placement | P6 |
-| SLVT share | at most 35% of cells | 4.8% after placement | P6 |
-| cells | about 50,000 (sign-off ceiling 1.5 x 100,000 after synthesis) | 91,097 after synthesis, 106,353 after the tree | P7, C8 |
+| bench | every run passes, on RTL and netlists | 12 of 12 runs pass; the bench also passes on the synthesized and final netlists (gatesim, 24 of 24) | S9, commit f9ce085 |
+| coverage | 90% of lines and of branches | passed, one written exclusion | S9 |
+| mutants | 26 of 30 and 14 of 20 caught | passed (93% and 85%) | S9 |
+| core_clk setup, func, slow corner | no negative slack | -72.8 ps on the routed layout, 102 endpoints (+4.3 ps after placement in P8, -51.2 ps at global route in R10) | S9, P8, R10 |
+| setup and hold in shift, capture, bist and tap | no negative slack | setup -430 ps (capture), -396 ps (bist, tap); hold -237 ps (shift, reg_clk to core_clk on D pins); recovery -43 ps (trst_n) | S9 |
+| routing | no overflow, no DRC | 1 M4 spacing marker (abutted ways) and 522 M6.W.2 markers (power grid pads), both corrected in the scripts and not yet routed | R9, S9 |
+| clock pin slew | 60 ps at the typical corner | 129.8 ps, 57 of 23,845 clock pins over | S9 |
+| utilization | 54% at the start | 54% after placement, 56.6% in the final layout | P7, S9 |
+| SLVT share | at most 35% of cells | 4.7% of 100,753 cells in the final netlist | S9 |
+| cells | about 50,000 (sign-off ceiling 1.5 x 100,000 after synthesis) | 91,085 after synthesis, 100,753 in the final netlist without fill and taps | S9 |
 | HDR_BEATS | 3 to 5, cell count nearest 50,000 | 5 (85,185 cells; 3 and 4 give 86,103 and 85,275) | S1 |
-| scan | eight chains within two flip-flops | eight chains of 2,939 to 2,940 flip-flops, one or two lockup latches; shift simulation passes on the placed netlist (P5) | P6, P5 |
-| static IR drop | 3% per rail | not run | |
-| timing in shift, capture, bist and tap modes | closed | not run after placement (constraints pass the early check in all five modes) | P6 |
+| scan | eight chains within two flip-flops | eight chains of 2,939 and 2,940 flip-flops, one lockup latch; the shift simulation passes on the final netlist | S9 |
+| static IR drop | 3% per rail, worse of traffic and scan shift | traffic: VDD 1.77%, VSS 2.19% (an estimate, fakeram power from the specification); scan shift: see the S9 record | S9 |
+| BIST on the final netlist | passes on good memories, reports a failing cell | passes in 23,114 cycles; row 45, bit 21 reported by each of the 12 macros | S9 |
 
-Every slack figure involving the macros rests on the fakeram views, which
-are typical-only, so these figures are estimates.
+Every slack, power and IR figure involving the macros rests on the fakeram
+views, which are typical-only, so these figures are estimates.
 
 ## Use
 
@@ -59,11 +62,21 @@ platform of the flow.
 | `make ci` | the test command: lint, `signoff run --only lock,design,bench,mutants,coverage`, the reset check and its failing case, the flow through placement with scan stitching, the placement and scan chain checks with their failing cases, and `signoff run --early` on the placed database |
 | `make bench` | the testbench runs through signoff |
 | `make model` | the Murphi models of the reassembly protocol (outside CI; needs the Debian package rumur) |
-| `make signoff` | the flow to GDS, then the project's own checks on the final layout (placement, SLVT share, reset check, scan chain rules, scan shift simulation, each with its failing case) and `signoff run` in every mode |
+| `make signoff` | the flow to GDS, then the project's own checks on the final layout (placement, SLVT share, scan chain description and rules, reset check, scan shift simulation, BIST simulation, each with its failing case), `signoff run` in every mode, and power and IR drop again on the scan shift workload (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
+| `make grt`, `make route` | the flow up to global routing, and detailed routing from the saved global route (10 threads, about 2 hours and 43 GB) |
 | `make bump-sources` | the power source points of the sign-off configuration, from the bumps over the power grid |
 
 `build/` holds every result; it may be a link to a cache folder. Open items
-stand in `signoff/pending` when there are any.
+stand in `signoff/pending`.
+
+## Not done
+
+No ECO has run on a routed database, so the setup, slew and hold misses of S9
+stand as routed. The scan shift power and its IR drop have not been judged by a
+full sign-off run. The cause of the rtl check's 89 differing points is not
+known. A scan capture simulation that shows a fault in a wrapper's write-data
+multiplexer caught has not been written. The corrected floorplan and grid have
+not been routed.
 
 ## Documents
 
