@@ -24,7 +24,10 @@ add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # cut pitches keep V6 and V8 arrays apart as the DRC deck asks
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114}
+# The M6 and M7 pads of an M5 to M8 stack take the height of the via array,
+# and M6 allows at most 640 nm across its direction, so the arrays keep four
+# rows of cuts (396 nm pads) where the 2 um straps would give 1.99 um.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # macro grid
@@ -35,7 +38,7 @@ define_pdn_grid -name macros -macro \
   -voltage_domains CORE -halo {1.08 1.08 1.08 1.08} -grid_over_boundary
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows 4
 
 pdngen
 
