@@ -103,8 +103,13 @@ The port skew and clock arrivals pass in every mode. The signoff.csv figures
 are those of this run, so the record check will flag the next layout where
 its main figures move by more than 2%.
 
-What was not run: an ECO on the routed database, the scan shift power and its
-IR drop (started afterwards as a run of its own), and a full run with the
+With the crossing entries written after S9 (synchroniser for the handshake
+and BIST control bits, qualified for the held register port data and the BIST
+results), ``signoff run --only crossings`` on the same layout passes, 15 of
+15 items in every mode. The scan chain end at scan_out[3] is taken on its
+reason alone.
+
+What was not run: an ECO on the routed database, and a full run with the
 crossing entries.
 
 After S9 the floorplan and the power grid were corrected and the flow run

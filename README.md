@@ -14,8 +14,9 @@ BIST run through an IEEE 1149.1 TAP.
 
 The design is **not signed off**. The RTL is frozen from commit 4476133. The
 block has been taken to GDS once (runs R9 and S9), and `signoff run` has run
-in every mode on that layout: 21 checks pass and seven fail, each listed
-with its figure and cause in `signoff/pending`. The record is
+in every mode on that layout: 21 checks pass and seven fail. The crossing
+entries written since pass in a run of that check alone, and the other six
+failures are listed with their figures and causes in `signoff/pending`. The record is
 `runs/signoff.csv`. Two of the failures, the abutted termination ways and
 the tall M6 pads of the power grid, are corrected in the scripts and have run
 through global routing (runs P8, C9 and R10) but not through detailed
