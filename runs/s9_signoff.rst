@@ -109,6 +109,14 @@ results), ``signoff run --only crossings`` on the same layout passes, 15 of
 15 items in every mode. The scan chain end at scan_out[3] is taken on its
 reason alone.
 
+The scan shift variant, ``signoff run signoff/tte.toml -D variant=shift
+--only power,ir``, ran on the same layout. Its workload shifted 12,000 cycles
+at 10 ns through all eight chains of the final netlist, and the bench found
+each chain at its length (2,939 or 2,940 flip-flops) with the expected
+inversion. Power was 44.3 mW at TT (31.8 mW of it the macros' fixed share),
+with every pin annotated, and the static drop 0.74% on VDD and 0.98% on VSS,
+so traffic (2.19%) is the worse case. Both figures are estimates.
+
 What was not run: an ECO on the routed database, and a full run with the
 crossing entries.
 

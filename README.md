@@ -44,7 +44,7 @@ routing, so the committed scripts do not rebuild the S9 layout exactly.
 | cells | about 50,000 (sign-off ceiling 1.5 x 100,000 after synthesis) | 91,085 after synthesis, 100,753 in the final netlist without fill and taps | S9 |
 | HDR_BEATS | 3 to 5, cell count nearest 50,000 | 5 (85,185 cells; 3 and 4 give 86,103 and 85,275) | S1 |
 | scan | eight chains within two flip-flops | eight chains of 2,939 and 2,940 flip-flops, one lockup latch; the shift simulation passes on the final netlist | S9 |
-| static IR drop | 3% per rail, worse of traffic and scan shift | traffic: VDD 1.77%, VSS 2.19% (an estimate, fakeram power from the specification); scan shift: see the S9 record | S9 |
+| static IR drop | 3% per rail, worse of traffic and scan shift | 2.19% (VSS, traffic), the worse of traffic (VDD 1.77%, VSS 2.19% at 88.7 mW) and scan shift at 100 MHz (VDD 0.74%, VSS 0.98% at 44.3 mW); estimates, with the fakeram power that the specification assumes | S9 |
 | BIST on the final netlist | passes on good memories, reports a failing cell | passes in 23,114 cycles; row 45, bit 21 reported by each of the 12 macros | S9 |
 
 Every slack, power and IR figure involving the macros rests on the fakeram
@@ -73,8 +73,8 @@ stand in `signoff/pending`.
 ## Not done
 
 No ECO has run on a routed database, so the setup, slew and hold misses of S9
-stand as routed. The scan shift power and its IR drop have not been judged by a
-full sign-off run. The cause of the rtl check's 89 differing points is not
+stand as routed. The scan shift power and IR drop were judged in a run of
+those two checks alone, not in the full run. The cause of the rtl check's 89 differing points is not
 known. A scan capture simulation that shows a fault in a wrapper's write-data
 multiplexer caught has not been written. The corrected floorplan and grid have
 not been routed.
