@@ -162,11 +162,11 @@ measures them has run.
      - 31,206 (56%)
      - no record; 3,001 hold buffers
    * - R10
-     - global route on C9; detailed route not started
+     - global route on C9; detailed route stopped after its second iteration
      - -51.2 (global route)
      - -0.75
      - 0.0
      - 0
-     - not run
+     - 36,007 after the first iteration, 4,337 after the second
      - not measured
      - no record; 247 hold buffers at global route

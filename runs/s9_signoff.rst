@@ -124,4 +124,6 @@ After S9 the floorplan and the power grid were corrected and the flow run
 again through global routing in a build folder of its own: placement P8
 (+4.3 ps), clock tree C9 (-20.0 ps, 3,001 hold buffers, hold met) and global
 route R10 (no overflow, -51.2 ps, 247 hold buffers, hold met). Detailed
-routing of R10 has not run.
+routing of R10 (10 threads) left 36,007 violations after the first iteration
+(43,316 in R9) and 4,337 after the second (6,131 in R9), with a peak of
+42.3 GB, and was stopped there at the end of the working session.

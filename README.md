@@ -19,8 +19,9 @@ entries written since pass in a run of that check alone, and the other six
 failures are listed with their figures and causes in `signoff/pending`. The record is
 `runs/signoff.csv`. Two of the failures, the abutted termination ways and
 the tall M6 pads of the power grid, are corrected in the scripts and have run
-through global routing (runs P8, C9 and R10) but not through detailed
-routing, so the committed scripts do not rebuild the S9 layout exactly.
+through global routing (runs P8, C9 and R10), and detailed routing of R10
+was stopped after its second iteration, so the committed scripts do not
+rebuild the S9 layout exactly.
 
 ## Targets and results
 
