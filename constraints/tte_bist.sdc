@@ -18,3 +18,10 @@ set rx_budget 360
 set tx_budget 410
 set register_port_asynchronous 1
 source [file join [file dirname [info script]] tte_common.tcl]
+
+# TAP reset
+# trst_n is asynchronous to tck. While it is low the TAP sits in
+# Test-Logic-Reset, where the falling-edge tdo register loads its own
+# reset value, so a release that misses the next falling edge changes
+# nothing. Its release is bounded by one tck period instead of half.
+set_max_delay $tck_period -ignore_clock_latency -from [get_ports trst_n] -to [get_pins {u_tap.tdo*/RESETN}]

@@ -251,6 +251,28 @@ gates of core_clk and reg_clk. reg_clk and tck enter on the south edge
 beside their interfaces. The TAP flip-flops on tck keep their own cells and
 stay out of the scan chains.
 
+The tree builder leaves some branches with their driver tens of um from the
+loads. Gated branches with a hundred or more sinks got no leaf buffers and an
+average sink wire of about 75 um, and the clock ports drove their root
+buffers across half the die. After the tree, every clock net whose loads see
+more than 55 ps at the slow corner on placement parasitics is repaired in
+rounds: a clock gate becomes ICGx4, a buffer moves to the centre of its loads
+and is then upsized, a net that still fails has its far half split off behind
+a new BUFx12, and each clock port gets a BUFx24 at its pin. The limit is
+60 ps at the typical corner, so 55 ps at the slow corner leaves room for the
+routed wires.
+
+Timing repair
+-------------
+
+The flow times func mode. Setup is repaired after the tree and after global
+routing with scan_en held at 0 and test_mode, trst_n and the BIST select
+free, which covers func, capture, bist and tap in one pass. Hold is repaired
+twice: with every test control free under the at-speed clocks, then with
+the shift constraints, where core_clk and reg_clk come from one tester clock
+and their paths into each other (functional D pins of the register port and
+the lockup latches) are timed for hold.
+
 Scan cells
 ----------
 

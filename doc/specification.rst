@@ -471,6 +471,10 @@ With test_mode set the synchronizer is bypassed and the port drives the
 internal reset directly, so that scan controls every reset. The TAP is the
 exception, because IEEE 1149.1 requires trst_n to act without tck. Its
 flip-flops use asynchronous reset cells and are not in the scan chains.
+The release of trst_n must settle within one tck period. While trst_n is
+low the TAP stays in Test-Logic-Reset, where the falling-edge tdo register
+loads its own reset value, so a release that comes after the next falling
+edge leaves tdo unchanged.
 
 .. table:: Reset lengths
 
@@ -791,7 +795,10 @@ stitched again along the clock leaves once the clock tree is built, so that
 consecutive flip-flops of a chain mostly share a leaf and need no hold
 buffer between them. The chain description is generated from the database
 of the final layout. A lockup latch (DLLx1) is inserted wherever
-a chain passes from one clock to the other. The scan flip-flops are SDFH cells,
+a chain passes from one clock to the other. Because the scan ports are timed
+against core_clk, a chain that holds reg_clk flip-flops starts and ends in
+core_clk, with its reg_clk part in the middle between two lockup latches.
+The scan flip-flops are SDFH cells,
 which have only QN, so a chain inverts from cell to cell. scan_out is tied low
 in the RTL and driven by the stitched chains. Clock gates take scan_en on their
 test enable, and test_mode bypasses the reset synchronizers. The TAP flip-flops

@@ -117,18 +117,24 @@ LAYOUT_ENV = $(STAGE_ENV) FAST_LIBS='$(FAST_LIBS)' TYPICAL_LIBS='$(TYPICAL_LIBS)
 OPENROAD_LAYOUT = cd $(FLOW_BUILD_DIR) && $(LAYOUT_ENV) $(OPENROAD) -exit -no_splash -threads $(NUM_CORES)
 
 CTS_INPUTS = $(FLOW_BUILD_DIR)/3_place.odb $(FLOW_ROOT)/flow/scripts/cts.tcl $(FLOW_ROOT)/flow/scripts/scan_order.tcl \
-  $(FLOW_ROOT)/constraints/tte_func.sdc $(FLOW_ROOT)/constraints/tte_common.tcl
-GRT_INPUTS = $(FLOW_BUILD_DIR)/4_cts.odb $(FLOW_ROOT)/flow/scripts/global_route.tcl \
-  $(FLOW_ROOT)/constraints/tte_func.sdc $(FLOW_ROOT)/constraints/tte_common.tcl
+  $(FLOW_ROOT)/flow/scripts/clock_slew.tcl $(FLOW_ROOT)/flow/scripts/modes.tcl \
+  $(FLOW_ROOT)/constraints/tte_func.sdc $(FLOW_ROOT)/constraints/tte_shift.sdc $(FLOW_ROOT)/constraints/tte_common.tcl
+GRT_INPUTS = $(FLOW_BUILD_DIR)/4_cts.odb $(FLOW_ROOT)/flow/scripts/global_route.tcl $(FLOW_ROOT)/flow/scripts/modes.tcl \
+  $(FLOW_ROOT)/constraints/tte_func.sdc $(FLOW_ROOT)/constraints/tte_shift.sdc $(FLOW_ROOT)/constraints/tte_common.tcl
 ROUTE_INPUTS = $(FLOW_BUILD_DIR)/5_1_global_route.odb $(FLOW_ROOT)/flow/scripts/route.tcl
+ECO_INPUTS = $(FLOW_BUILD_DIR)/5_route.odb $(FLOW_ROOT)/flow/scripts/eco.tcl $(FLOW_ROOT)/flow/scripts/modes.tcl \
+  $(FLOW_ROOT)/constraints/tte_func.sdc $(FLOW_ROOT)/constraints/tte_shift.sdc $(FLOW_ROOT)/constraints/tte_common.tcl
+ECO_ROUTE_INPUTS = $(FLOW_BUILD_DIR)/5_2_eco.odb $(FLOW_ROOT)/flow/scripts/eco_route.tcl
 FINAL_INPUTS = $(FLOW_BUILD_DIR)/5_route.odb $(FLOW_ROOT)/flow/scripts/final.tcl \
   $(FLOW_ROOT)/flow/scripts/timing_view.tcl \
   $(FLOW_ROOT)/constraints/tte_func.sdc $(FLOW_ROOT)/constraints/tte_common.tcl
 
-.PHONY: cts grt route final
+.PHONY: cts grt route eco eco-route final
 cts: $(FLOW_BUILD_DIR)/4_cts.odb
 grt: $(FLOW_BUILD_DIR)/5_1_global_route.odb
 route: $(FLOW_BUILD_DIR)/5_route.odb
+eco: $(FLOW_BUILD_DIR)/5_2_eco.odb
+eco-route: $(FLOW_BUILD_DIR)/5_3_eco_route.odb
 final: $(FLOW_BUILD_DIR)/6_final.gds
 
 $(FLOW_BUILD_DIR)/4_cts.odb: $(FLOW_BUILD_DIR)/cts.inputs
@@ -146,6 +152,18 @@ $(FLOW_BUILD_DIR)/5_route.odb: $(FLOW_BUILD_DIR)/route.inputs
 	@cd $(FLOW_BUILD_DIR) && $(LAYOUT_ENV) $(OPENROAD) -exit -no_splash -threads $(ROUTE_CORES) \
 	  -log 5_route.log $(FLOW_ROOT)/flow/scripts/route.tcl
 
+# The ECO repairs slew, setup and hold on the extracted routed layout, and
+# its cells are routed in a session of their own. The final stage does not
+# take its result yet.
+$(FLOW_BUILD_DIR)/5_2_eco.odb: $(FLOW_BUILD_DIR)/eco.inputs
+	@echo "eco: $(FLOW_BUILD_DIR)/5_2_eco.log"
+	@$(OPENROAD_LAYOUT) -log 5_2_eco.log $(FLOW_ROOT)/flow/scripts/eco.tcl
+
+$(FLOW_BUILD_DIR)/5_3_eco_route.odb: $(FLOW_BUILD_DIR)/eco_route.inputs
+	@echo "eco route: $(FLOW_BUILD_DIR)/5_3_eco_route.log"
+	@cd $(FLOW_BUILD_DIR) && $(LAYOUT_ENV) $(OPENROAD) -exit -no_splash -threads $(ROUTE_CORES) \
+	  -log 5_3_eco_route.log $(FLOW_ROOT)/flow/scripts/eco_route.tcl
+
 # The final stage writes the layout and GDS, then one timing view a corner,
 # each in a session of its own.
 $(FLOW_BUILD_DIR)/6_final.gds: $(FLOW_BUILD_DIR)/final.inputs
@@ -159,4 +177,6 @@ $(FLOW_BUILD_DIR)/6_final.gds: $(FLOW_BUILD_DIR)/final.inputs
 $(FLOW_BUILD_DIR)/cts.inputs: $(FLOW_BUILD_DIR)/3_place.odb
 $(FLOW_BUILD_DIR)/grt.inputs: $(FLOW_BUILD_DIR)/4_cts.odb
 $(FLOW_BUILD_DIR)/route.inputs: $(FLOW_BUILD_DIR)/5_1_global_route.odb
+$(FLOW_BUILD_DIR)/eco.inputs: $(FLOW_BUILD_DIR)/5_route.odb
+$(FLOW_BUILD_DIR)/eco_route.inputs: $(FLOW_BUILD_DIR)/5_2_eco.odb
 $(FLOW_BUILD_DIR)/final.inputs: $(FLOW_BUILD_DIR)/5_route.odb

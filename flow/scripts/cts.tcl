@@ -15,11 +15,8 @@ read_sdc $::env(CONSTRAINTS_DIR)/tte_func.sdc
 # The test controls are freed while the tree is built, so that the clock
 # reaches the registers behind gates that only test_mode opens. They are
 # held again when the constraints are read after the tree.
-set test_controls [list [get_ports test_mode] [get_ports scan_en] [get_ports trst_n]]
-set bist_select [get_pins {u_mbist.*run*/QN}]
-foreach control [concat $test_controls $bist_select] {
-  unset_case_analysis $control
-}
+source $::env(FLOW_SCRIPTS)/modes.tcl
+free_test_controls
 
 foreach pattern $::env(DONT_USE_CELLS) {
   set_dont_use [get_lib_cells $pattern]
@@ -145,28 +142,33 @@ dict for {pin chain} $chains {
 detailed_placement
 estimate_parasitics -placement
 
+# clock slew
+# The limit is 60 ps at the typical corner. The tree is repaired to 55 ps
+# at the slow corner on placement parasitics, which leaves room for the
+# routed clock wires.
+source $::env(FLOW_SCRIPTS)/clock_slew.tcl
+repair_clock_slew 55 6
+
 # setup repair
 if {$::env(SETUP_REPAIR)} {
-  repair_timing -setup -verbose
+  foreach test_mode {0 1} {
+    hold_at_speed_modes $test_mode
+    repair_timing -setup -verbose
+  }
 }
 
 # hold repair
-# The test controls are freed again, so that shift, capture and BIST paths
-# get their hold repair as well, and held again for the reports.
-foreach control [concat $test_controls $bist_select] {
-  unset_case_analysis $control
-}
 # The platform bars the HB delay cells with every other *xp* cell. Hold
 # repair takes them back, because one delay cell does the work of two or
 # three buffers and the hold cells would otherwise push the cell count past
 # its ceiling.
+free_test_controls
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 10 -verbose
+read_shift_constraints
+repair_timing -hold -hold_margin 10 -verbose
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-foreach control $test_controls {
-  set_case_analysis 0 $control
-}
-set_case_analysis 1 $bist_select
+read_func_constraints
 
 detailed_placement
 check_placement -verbose

@@ -52,32 +52,34 @@ if {$failed} {
 }
 
 # repair on global route parasitics
+# Slew is repaired with the test controls free, because nets that func
+# holds constant (scan_en, test_mode and the BIST select and their trees)
+# are skipped otherwise and still switch in the test modes. The 20% margin
+# leaves room for the routed wires, which come out longer than the global
+# route's estimate.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+source $::env(FLOW_SCRIPTS)/modes.tcl
+free_test_controls
+repair_design -slew_margin 20
 if {$::env(SETUP_REPAIR)} {
-  repair_timing -setup -verbose
+  foreach test_mode {0 1} {
+    hold_at_speed_modes $test_mode
+    repair_timing -setup -verbose
+  }
 }
 
 # hold repair
-# The test controls are freed, as after the tree, so that every mode gets
-# its hold repair.
-set test_controls [list [get_ports test_mode] [get_ports scan_en] [get_ports trst_n]]
-set bist_select [get_pins {u_mbist.*run*/QN}]
-foreach control [concat $test_controls $bist_select] {
-  unset_case_analysis $control
-}
-# The platform bars the HB delay cells with every other *xp* cell. Hold
-# repair takes them back, because one delay cell does the work of two or
-# three buffers and the hold cells would otherwise push the cell count past
-# its ceiling.
+# Every mode gets its hold repair, as after the tree. The platform bars
+# the HB delay cells with every other *xp* cell, and hold repair takes them
+# back, because one delay cell does the work of two or three buffers.
+free_test_controls
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 10 -verbose
+read_shift_constraints
+repair_timing -hold -hold_margin 10 -verbose
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-foreach control $test_controls {
-  set_case_analysis 0 $control
-}
-set_case_analysis 1 $bist_select
+read_func_constraints
 
 detailed_placement
 check_placement -verbose

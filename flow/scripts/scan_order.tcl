@@ -143,8 +143,13 @@ foreach group $keyed {
 set flop_count [llength $flops]
 
 # chains
-# As at placement, each chain keeps the domain of its first flop ahead of the
-# other and ends no part on a synchronizer's first stage.
+# A chain with both clocks starts and ends in core_clk, the clock that its
+# scan ports are timed against, with its reg_clk part in the middle. Ended
+# in reg_clk, whose tree is 300 ps shorter, scan_out needed hold delay in
+# shift that broke its budget in func, and started in reg_clk, scan_in
+# missed its budget into the flop in func. The core_clk flop nearest the
+# end of the reg_clk part closes the chain. No part ends on a
+# synchronizer's first stage.
 proc order_stage_one {flop} {
   string match *stage1_q* [[lindex $flop 0] getName]
 }
@@ -175,11 +180,32 @@ for {set c 0} {$c < $chain_count} {incr c} {
       lappend trailing $flop
     }
   }
-  set parts [list [order_settle_end $leading]]
-  if {[llength $trailing] > 0} {
-    lappend parts [order_settle_end $trailing]
+  if {[llength $trailing] == 0} {
+    lappend chains [list [order_settle_end $leading]]
+    continue
   }
-  lappend chains $parts
+  if {$first_domain eq "core_clk"} {
+    set core_flops $leading
+    set register_part [order_settle_end $trailing]
+  } else {
+    set core_flops $trailing
+    set register_part [order_settle_end $leading]
+  }
+  lassign [lrange [lindex $register_part end] 2 3] end_x end_y
+  set closing -1
+  set closing_distance 1e18
+  set i 0
+  foreach flop $core_flops {
+    set distance [expr {abs([lindex $flop 2] - $end_x) + abs([lindex $flop 3] - $end_y)}]
+    if {![order_stage_one $flop] && $distance < $closing_distance} {
+      set closing $i
+      set closing_distance $distance
+    }
+    incr i
+  }
+  set closing_flop [lindex $core_flops $closing]
+  set core_part [order_settle_end [lreplace $core_flops $closing $closing]]
+  lappend chains [list $core_part $register_part [list $closing_flop]]
 }
 
 # old lockup latches
@@ -209,10 +235,10 @@ for {set c 0} {$c < $chain_count} {incr c} {
   foreach part [lindex $chains $c] {
     if {[llength $lengths] > 0} {
       set launch [lindex $last_flop 0]
-      set latch [odb::dbInst_create $block $lockup_latch "scan_lockup_$c"]
+      set latch [odb::dbInst_create $block $lockup_latch "scan_lockup_${c}_$lockup_count"]
       [$latch findITerm CLK] connect [[$launch findITerm CLK] getNet]
       [$latch findITerm D] connect $previous
-      set previous [odb::dbNet_create $block "scan_lockup_${c}_q"]
+      set previous [odb::dbNet_create $block "scan_lockup_${c}_${lockup_count}_q"]
       [$latch findITerm Q] connect $previous
       $latch setLocation {*}[$launch getLocation]
       $latch setPlacementStatus PLACED
