@@ -11,6 +11,7 @@ RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('desi
 include flow/flow.mk
 include flow/scan.mk
 include flow/bist.mk
+include flow/capture.mk
 
 .PHONY: all ci lint bench function early xcheck xcheck-bad model signoff bump-sources
 
@@ -64,12 +65,12 @@ FINAL_ODB = $(FLOW_BUILD_DIR)/6_final.odb
 FINAL_NETLIST = $(FLOW_BUILD_DIR)/6_final.v
 FINAL_CHECKS = XCHECK_NETLIST=$(FINAL_NETLIST) XCHECK_DIR=build/xcheck-final \
   SCAN_DB=$(FINAL_ODB) SCAN_NETLIST=$(FINAL_NETLIST) SCAN_DIR=build/scan-final \
-  BIST_NETLIST=$(FINAL_NETLIST) BIST_DIR=build/bist-final
+  BIST_NETLIST=$(FINAL_NETLIST) BIST_DIR=build/bist-final CAPTURE_DIR=build/capture-final
 
 signoff: final
 	@$(STAGE_ENV) CHECK_DB=$(FINAL_ODB) $(OPENROAD) -exit -no_splash $(FLOW_ROOT)/scripts/check_placement.tcl
 	scripts/slvt_share $(FINAL_NETLIST)
-	$(MAKE) $(FINAL_CHECKS) scan-chains xcheck xcheck-bad scan-check scan-check-bad scan scan-bad bist-netlist bist-netlist-bad
+	$(MAKE) $(FINAL_CHECKS) scan-chains xcheck xcheck-bad scan-check scan-check-bad scan scan-bad capture capture-bad bist-netlist bist-netlist-bad
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/tte
 	$(SIGNOFF) -D variant=shift --only power,ir --out build/signoff/tte-shift
 

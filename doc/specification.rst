@@ -810,6 +810,18 @@ register captures the macro's write-data pins (the multiplexer outputs) in
 place of the read data, and an observe register captures {ce, we, addr} at the
 macro pins, so that scan capture observes every multiplexer output.
 
+The project's scan capture simulation shows this on a netlist with its
+chains. It loads four patterns through the chains, applies one capture cycle
+with scan_en low and reg_clk held, and unloads the chains. Two patterns select
+the BIST side of every multiplexer with both values of bist_wbit and put the
+inverse on the functional side, and two select random functional data and its
+inverse, so every capture bit is seen at 0 and at 1 through the BIST input.
+Each capture register is loaded with the inverse of its expected value. The
+same patterns must fail on a copy of the netlist with bit 5 of the link
+wrapper's multiplexer output tied low, and only at that bit. Bits 8 to 31 of
+the link wrapper carry a constant 0 on the functional side, so 24 of the
+1,440 multiplexer bits are seen at only one value through that input.
+
 Memory BIST
 -----------
 
