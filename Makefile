@@ -13,7 +13,7 @@ include flow/scan.mk
 include flow/bist.mk
 include flow/capture.mk
 
-.PHONY: all ci lint bench function early xcheck xcheck-bad model signoff bump-sources
+.PHONY: all ci lint bench function early xcheck xcheck-bad model own-checks signoff bump-sources
 
 all: place check-placement xcheck
 
@@ -67,10 +67,13 @@ FINAL_CHECKS = XCHECK_NETLIST=$(FINAL_NETLIST) XCHECK_DIR=build/xcheck-final \
   SCAN_DB=$(FINAL_ODB) SCAN_NETLIST=$(FINAL_NETLIST) SCAN_DIR=build/scan-final \
   BIST_NETLIST=$(FINAL_NETLIST) BIST_DIR=build/bist-final CAPTURE_DIR=build/capture-final
 
-signoff: final
+# the project's own checks on the final layout, each with its failing case
+own-checks: final
 	@$(STAGE_ENV) CHECK_DB=$(FINAL_ODB) $(OPENROAD) -exit -no_splash $(FLOW_ROOT)/scripts/check_placement.tcl
 	scripts/slvt_share $(FINAL_NETLIST)
 	$(MAKE) $(FINAL_CHECKS) scan-chains xcheck xcheck-bad scan-check scan-check-bad scan scan-bad capture capture-bad bist-netlist bist-netlist-bad
+
+signoff: own-checks
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/tte
 	$(SIGNOFF) -D variant=shift --only power,ir --out build/signoff/tte-shift
 
