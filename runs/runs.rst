@@ -170,3 +170,21 @@ measures them has run.
      - 36,007 after the first iteration, 4,337 after the second
      - not measured
      - no record; 247 hold buffers at global route
+   * - C10
+     - clock tree on P8, with clock slew repair and setup repair in both test_mode values
+     - -17.1
+     - -0.25
+     - 0.0
+     - not run
+     - not run
+     - 31,225 (56%)
+     - Clock slew repair and setup in every at-speed mode (C10, R11)
+   * - R11
+     - global route on C10
+     - -52.4 (global route)
+     - -0.76
+     - 0.0
+     - 0
+     - not run
+     - not measured
+     - Clock slew repair and setup in every at-speed mode (C10, R11)

@@ -75,9 +75,9 @@ reason = "every register is a 32-bit word, so the byte offset of the address is 
 # clock-domain crossings
 [[crossing]]
 scheme = "other"
-from = ["u_regport.cross_addr"]
-to = ["scan_out"]
-reason = "the last flip-flop of scan chain 3 drives scan_out[3], which is read only in scan shift"
+from = ["trst_n"]
+to = ["u_tap.tdo"]
+reason = "trst_n resets the TAP asynchronously; after its release the TAP is in Test-Logic-Reset, where the falling-edge tdo register loads its reset value again, so a release close to a falling edge of tck cannot change tdo, and the SDC bounds the release to one tck period"
 
 [[crossing]]
 scheme = "synchroniser"
