@@ -180,11 +180,20 @@ measures them has run.
      - 31,225 (56%)
      - Clock slew repair and setup in every at-speed mode (C10, R11)
    * - R11
-     - global route on C10
-     - -52.4 (global route)
-     - -0.76
+     - global route on C10, then detailed route
+     - -52.4 (global route); -58.1 (final, extracted)
+     - -0.76; -1.32
      - 0.0
      - 0
-     - not run
-     - not measured
-     - Clock slew repair and setup in every at-speed mode (C10, R11)
+     - 0 after 8 iterations
+     - 31,267 (57%)
+     - Clock slew repair and setup in every at-speed mode (C10, R11); Detailed routing of the R11 global route (R11)
+   * - S11
+     - final, GDS and sign-off in every mode
+     - -58.1 (func, SS); -58.1 in capture, bist and tap
+     - -1.32
+     - +3.8, met in every mode
+     - 0
+     - 0 routing markers, 0 DRC markers
+     - 31,267 (57%)
+     - Sign-off of the R11 layout (S11)
