@@ -85,9 +85,11 @@ own-checks: final
 	$(MAKE) -j$(OWN_JOBS) $(FINAL_CHECKS) scan-chains xcheck xcheck-bad scan-check scan-check-bad scan scan-bad \
 	  capture capture-bad bist-netlist bist-netlist-bad
 
+# The shift workload's power and IR run also follows a failing verdict, and
+# the target then fails with the verdict's status.
 signoff: own-checks
-	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/tte
-	$(SIGNOFF) -D variant=shift --only power,ir --out build/signoff/tte-shift
+	status=0; $(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/tte || status=$$?; \
+	  $(SIGNOFF) -D variant=shift --only power,ir --out build/signoff/tte-shift && exit $$status
 
 # power sources of the sign-off configuration, from the bumps over the grid
 bump-sources: $(FLOW_BUILD_DIR)/2_pdn.odb

@@ -3,7 +3,8 @@ Dokoso-TTE design review
 ========================
 
 Findings R1 to R13 come from the review of the architecture plan before
-design work, and S1 to S4 from a second review. The fixes below are part of the
+design work, S1 to S4 from a second review, and L1 from the sign-off of the
+first layout. The fixes below are part of the
 Specification. A bench run is named by its test plusarg (for example
 ``+test=reasm``), and a sign-off check by its name in the sign-off command.
 
@@ -164,3 +165,16 @@ Specification. A bench run is named by its test plusarg (for example
        with a non-empty payload. In a closed hole it aborts the datagram, and
        with an empty payload it is dropped as a bad length.
      - bench ``reasm`` (second review case 4)
+   * - L1
+     - test_mode bypassed the reset synchronizers, so in an at-speed capture
+       cycle core_rst_n reached the synchronous reset of every core_clk
+       register and several clock gate enables. Those registers became port
+       registers, seven of them 59.7 ps from the mean against 45.45 ps, and
+       the path from core_rst_n to a clock gate enable missed setup by 9.3 ps
+       after the ECO (S11, R12).
+     - moderate
+     - The synchronizers stay in the reset path in every mode. Scan controls
+       the resets through the synchronizers' second stage, which is on a
+       chain, and the reset ports reach only the first stage.
+     - bench ``resets``, the project's scan capture simulation, sign-off
+       ``clocks`` and ``slack`` in capture mode

@@ -202,7 +202,7 @@ comes from the typical-only view at every corner (an estimate). The most
 is at a flip-flop of the reassembly decision path.
 
 core_rst_n, reg_rst_n and trst_n are active low. core_rst_n and reg_rst_n pass
-through two-flop synchronizers, which test_mode bypasses, and trst_n resets
+through two-flop synchronizers in every mode, and trst_n resets
 the TAP asynchronously. Their minimum lengths and the outputs during reset are
 given in the Specification (Resets) and in the Interface (Ports).
 
@@ -291,13 +291,13 @@ tck period at the reset pin of the tdo register.
 
 The mean is a fair reference only while the port registers stand close to it.
 Sign-off requires each of them within 5% of the period of the mean (45.45 ps
-for core_clk). S11 meets this in every mode but capture, where 7 of 2,575 port
-registers lie 59.7 ps from the mean at SS.
-
-In capture mode, core_rst_n reaches the synchronous reset of every core_clk
-register through the bypassed synchronizer and misses its budget by 19.3 ps at
-SS (S11). core_rst_n must therefore stay static across an at-speed capture
-cycle until this path is repaired.
+for core_clk). S11 met this in every mode but capture, where test_mode then
+bypassed the reset synchronizer. core_rst_n reached the synchronous reset of
+every core_clk register, 7 of 2,575 port registers lay 59.7 ps from the mean
+at SS, and the reset path missed its budget by 19.3 ps. The synchronizers now
+stay in the reset path in every mode (design review L1), so core_rst_n and
+reg_rst_n reach only the synchronizers' first stage. No sign-off run has
+measured this yet.
 
 Power
 =====

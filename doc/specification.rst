@@ -467,8 +467,10 @@ The three resets are active low, one for each clock domain. Internal flip-flops
 reset synchronously, because no ASAP7 scan flip-flop has an asynchronous reset.
 Each raw reset passes through a two-flop synchronizer (``tte_sync``) of its own
 domain and becomes the active-high internal ``core_reset`` or ``reg_reset``.
-With test_mode set the synchronizer is bypassed and the port drives the
-internal reset directly, so that scan controls every reset. The TAP is the
+The synchronizers stay in the reset path in test_mode too. Their flip-flops
+are on the scan chains, so scan controls every reset through the second
+stage, and in an at-speed capture cycle the reset ports reach only the
+first stage. The TAP is the
 exception, because IEEE 1149.1 requires trst_n to act without tck. Its
 flip-flops use asynchronous reset cells and are not in the scan chains.
 The release of trst_n must settle within one tck period. While trst_n is
@@ -603,7 +605,7 @@ All crossings go through ``tte_sync`` (two flip-flops without reset, stages
                                                    arrives and static while start is set
    BIST done                  core_clk to tck      done synchronized, records stable while done is set and
                                                    captured only then
-   core_rst_n, reg_rst_n      raw port to domain   two-flop synchronizer, bypassed by test_mode
+   core_rst_n, reg_rst_n      raw port to domain   two-flop synchronizer, in every mode
    trst_n                     raw port to TAP      asynchronous reset of the TAP flip-flops
    =========================  ===================  ==========================================================
 
@@ -849,7 +851,8 @@ core_clk, with its reg_clk part in the middle between two lockup latches.
 The scan flip-flops are SDFH cells,
 which have only QN, so a chain inverts from cell to cell. scan_out is tied low
 in the RTL and driven by the stitched chains. Clock gates take scan_en on their
-test enable, and test_mode bypasses the reset synchronizers. The TAP flip-flops
+test enable, and the reset synchronizers are controlled through their second
+stage. The TAP flip-flops
 have asynchronous reset and stay out of the chains.
 
 With test_mode set, each SRAM wrapper holds the macro's ce_in and we_in low, so

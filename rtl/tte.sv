@@ -257,7 +257,10 @@ module tte #(
   logic [63:0] tbl_wdata;
   logic tbl_we;
 
-  // reset synchronizers, bypassed in test mode so that scan controls every reset
+  // reset synchronizers
+  // They stay in the reset path in test mode too. Their flip-flops are on the
+  // scan chains, so scan still controls every reset, and in capture the
+  // reset ports stay off the at-speed paths.
   logic core_rst_n_sync;
   logic reg_rst_n_sync;
 
@@ -273,8 +276,8 @@ module tte #(
     .q  (reg_rst_n_sync)
   );
 
-  assign core_reset = test_mode ? !core_rst_n : !core_rst_n_sync;
-  assign reg_reset = test_mode ? !reg_rst_n : !reg_rst_n_sync;
+  assign core_reset = !core_rst_n_sync;
+  assign reg_reset = !reg_rst_n_sync;
 
   // the chains are stitched after placement
   assign scan_out = 8'd0;

@@ -2752,7 +2752,8 @@ module tte_tb;
     short_traffic_check("after random resets");
     end_case("resets from random states");
 
-    // test_mode bypasses the core reset synchronizer
+    // test_mode keeps the core reset synchronizer, so the reset takes hold
+    // on the third edge, as in func mode
     begin_case();
     wait_cycles(50);
     @(negedge core_clk);
@@ -2762,18 +2763,22 @@ module tte_tb;
     test_mode = 1;
     lose_traffic();
     core_rst_n = 0;
+    repeat (2) @(negedge core_clk);
+    if (rx_ready !== 1'b1) begin
+      fail("rx_ready low two edges after core_rst_n fell in test_mode");
+    end
     @(negedge core_clk);
     if (rx_ready !== 1'b0) begin
-      fail("rx_ready high one edge after core_rst_n fell in test_mode");
+      fail("rx_ready high three edges after core_rst_n fell in test_mode");
     end
-    repeat (8) @(negedge core_clk);
+    repeat (6) @(negedge core_clk);
     test_mode = 0;
     repeat (8) @(negedge core_clk);
     core_rst_n = 1;
     after_core_reset("reset in test_mode");
     restore_setup(12, 2);
     short_traffic_check("after a reset in test_mode");
-    end_case("test_mode drives the core reset directly");
+    end_case("test_mode keeps the core reset synchronizer");
   endtask
 
   task automatic test_tap();

@@ -24,6 +24,8 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6-M7 0.0
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(STAGE_DIR)/5_2_eco_start.spef
@@ -54,7 +56,6 @@ set hold_cells_before [llength [get_cells -quiet hold*]]
 # 25% margin. Hold cells go only where the setup slack exceeds the margin,
 # so that a D pin shared with a setup-critical path is left alone and the
 # shorter branch is delayed instead.
-global_route -start_incremental
 free_test_controls
 repair_design -slew_margin 25
 foreach test_mode {0 1} {
@@ -114,7 +115,21 @@ dict for {name net} $changed_nets {
   }
 }
 puts "eco: $changed_cells cells changed, [dict size $changed_nets] nets on them, $destroyed wires removed"
-global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/5_2_eco_congestion.rpt
+
+# The detailed router deletes the guides once it has routed, and the
+# global router passes over nets that have wires. A plain global route
+# therefore routes exactly the nets without wires and saves their guides
+# for the ECO's router, which found no guide at all after an incremental
+# global route (R12, 1.5 million violations).
+global_route -congestion_iterations 50 -verbose \
+  -congestion_report_file $::env(STAGE_DIR)/5_2_eco_congestion.rpt
+set guided 0
+dict for {name net} $changed_nets {
+  if {[llength [$net getGuides]] > 0} {
+    incr guided
+  }
+}
+puts "eco: $guided of [dict size $changed_nets] changed nets have guides"
 
 write_db $::env(STAGE_DIR)/5_2_eco.odb
 

@@ -82,6 +82,26 @@ repair_timing -hold -hold_margin 10 -setup_margin 60 -verbose
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 read_func_constraints
 
+# setup and hold once more
+# Hold cells on a pin that a setup-critical path shares leave that path short
+# (R12, -60.4 ps after hold repair from +0.1 ps before). The same repair on
+# the routed layout won the slack back by resizing around the hold cells, so
+# it runs here too. Buffer removal is skipped, so that the hold cells stay,
+# and hold repair then keeps 20 ps of setup slack.
+if {$::env(SETUP_REPAIR)} {
+  foreach test_mode {0 1} {
+    hold_at_speed_modes $test_mode
+    repair_timing -setup -skip_buffer_removal -verbose
+  }
+  free_test_controls
+  unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+  repair_timing -hold -hold_margin 10 -setup_margin 20 -verbose
+  read_shift_constraints
+  repair_timing -hold -hold_margin 10 -setup_margin 20 -verbose
+  set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+  read_func_constraints
+}
+
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/5_route_congestion_repair.rpt

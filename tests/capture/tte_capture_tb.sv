@@ -90,6 +90,7 @@ module tte_capture_tb;
   int queue_read_at [2];
   int queue_next_at [4][8];
   int w_word_at [256];
+  int reset_sync_at [4];
   int duplicates;
 
   // values of one pattern
@@ -205,6 +206,14 @@ module tte_capture_tb;
       if (family == "u_mbist.bus_wbit_q") wbit_at = record_place(wbit_at, at, name);
       if (family == "u_lookup.lookup_sweep_done") sweep_done_at = record_place(sweep_done_at, at, name);
       if (family == "u_chunk.sweeping") sweeping_at = record_place(sweeping_at, at, name);
+      if (family == "u_core_reset_sync.stage1_q") reset_sync_at[0] = record_place(reset_sync_at[0], at, name);
+      if (family == "u_core_reset_sync.stage2_q" || family == "u_core_reset_sync.q") begin
+        reset_sync_at[1] = record_place(reset_sync_at[1], at, name);
+      end
+      if (family == "u_reg_reset_sync.stage1_q") reset_sync_at[2] = record_place(reset_sync_at[2], at, name);
+      if (family == "u_reg_reset_sync.stage2_q" || family == "u_reg_reset_sync.q") begin
+        reset_sync_at[3] = record_place(reset_sync_at[3], at, name);
+      end
     end else if (index_count == 1) begin
       int i;
       i = indices[0];
@@ -293,6 +302,10 @@ module tte_capture_tb;
     require(wbit_at, "u_mbist.bus_wbit_q");
     require(sweep_done_at, "u_lookup.lookup_sweep_done");
     require(sweeping_at, "u_chunk.sweeping");
+    require(reset_sync_at[0], "u_core_reset_sync.stage1_q");
+    require(reset_sync_at[1], "u_core_reset_sync.q");
+    require(reset_sync_at[2], "u_reg_reset_sync.stage1_q");
+    require(reset_sync_at[3], "u_reg_reset_sync.q");
     for (int i = 0; i < 4; i++) require(background_at[i], $sformatf("u_mbist.bus_background_q[%0d]", i));
     for (int i = 0; i < 256; i++) require(pin_wdata_at[i], $sformatf("u_buffer.pin_wdata[%0d]", i));
     for (int i = 0; i < 64; i++) require(tbl_wdata_at[i], $sformatf("u_regs.tbl_wdata[%0d]", i));
@@ -360,6 +373,8 @@ module tte_capture_tb;
       queue_next[r] = queue_byte;
     end
 
+    // the reset synchronizers hold their domains out of reset in the capture cycle
+    for (int i = 0; i < 4; i++) place(reset_sync_at[i], 1'b1);
     place(run_at, run);
     place(wbit_at, wbit);
     place(sweep_done_at, sweep_done);
@@ -465,6 +480,7 @@ module tte_capture_tb;
     wbit_at = -1;
     sweep_done_at = -1;
     sweeping_at = -1;
+    for (int i = 0; i < 4; i++) reset_sync_at[i] = -1;
     for (int i = 0; i < 4; i++) background_at[i] = -1;
     for (int i = 0; i < 256; i++) pin_wdata_at[i] = -1;
     for (int i = 0; i < 64; i++) tbl_wdata_at[i] = -1;
