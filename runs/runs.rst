@@ -260,3 +260,21 @@ measures them has run.
      - not run
      - not run
      - CI time (CI1)
+   * - E12
+     - ECO on the R12 routed layout with guides for the changed nets; its routing session rerouted every net and was stopped
+     - not measured
+     - not measured
+     - not measured
+     - 0 (867 nets globally routed)
+     - 0 at 10% of the first iteration
+     - not measured
+     - ECO routing with guides (E12)
+   * - G13
+     - global route of R12's tree with a second setup repair after hold repair
+     - +0.1 (-60.4 in R12)
+     - 0
+     - met
+     - 0
+     - not run
+     - not measured
+     - Setup repair around the hold cells at global route (G13)
