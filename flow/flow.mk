@@ -156,16 +156,17 @@ $(FLOW_BUILD_DIR)/5_route.odb: $(FLOW_BUILD_DIR)/route.inputs
 	  -log 5_route.log $(FLOW_ROOT)/flow/scripts/route.tcl
 
 # The ECO repairs slew, setup and hold on the extracted routed layout, and
-# its cells are routed in a session of their own. That session left 1.5
-# million violations on R12, so the final stage takes the detailed route
-# until the ECO's routing works.
+# its nets are routed in a session of their own. A routing session that
+# starts from a saved database reroutes every net (E12), so the ECO costs a
+# full detailed route and stays outside the chain. The final stage takes the
+# detailed route.
 $(FLOW_BUILD_DIR)/5_2_eco.odb: $(FLOW_BUILD_DIR)/eco.inputs
 	@echo "eco: $(FLOW_BUILD_DIR)/5_2_eco.log"
 	@$(OPENROAD_LAYOUT) -log 5_2_eco.log $(FLOW_ROOT)/flow/scripts/eco.tcl
 
-# The ECO's routing session grew past 46 GB on 10 threads (R12), more than
-# the full detailed route, so it runs on fewer.
-ECO_ROUTE_CORES ?= 4
+# Without guides the ECO's routing session grew past 46 GB on 10 threads
+# (R12). With them it follows the full detailed route (E12).
+ECO_ROUTE_CORES ?= 8
 $(FLOW_BUILD_DIR)/5_3_eco_route.odb: $(FLOW_BUILD_DIR)/eco_route.inputs
 	@echo "eco route: $(FLOW_BUILD_DIR)/5_3_eco_route.log"
 	@cd $(FLOW_BUILD_DIR) && $(LAYOUT_ENV) $(OPENROAD) -exit -no_splash -threads $(ECO_ROUTE_CORES) \
