@@ -14,6 +14,7 @@ include flow/bist.mk
 include flow/capture.mk
 include flow/handoff.mk
 include flow/picture.mk
+include flow/equiv.mk
 
 .PHONY: all ci lint bench function early xcheck xcheck-bad model own-checks signoff bump-sources
 
