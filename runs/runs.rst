@@ -278,3 +278,30 @@ measures them has run.
      - not run
      - not measured
      - Setup repair around the hold cells at global route (G13)
+   * - R13
+     - full chain to GDS and the own checks from an empty build folder (commit 43f50e5)
+     - -2.9 at global route, -17.6 final (flow's extraction)
+     - -0.15 final
+     - -6.8 final
+     - 0
+     - 0 router violations
+     - 30,060 (54%) after placement
+     - Layout with the reset synchronizers kept in test mode (R13)
+   * - E13
+     - ECO repair on the R13 routed layout, not routed
+     - +10.1 (flow's extraction; -17.6 before)
+     - 0
+     - +10.0 at the repair's last step
+     - not run
+     - not run
+     - not measured
+     - ECO repair on the R13 routed layout (E13)
+   * - S13T
+     - sign-off timing groups alone (slack, clocks, electrical) on R13, no sign-off
+     - -17.6 (func), -36.2 (capture, tap), -31.4 (bist)
+     - -0.151 (func)
+     - -0.19 at FF, one endpoint
+     - not run
+     - not run
+     - not run
+     - Layout with the reset synchronizers kept in test mode (R13)

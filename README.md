@@ -11,16 +11,16 @@ in ASAP7 at 1.1 GHz (core_clk 909 ps) with 12 SRAM macros, scan and a memory
 BIST run through an IEEE 1149.1 TAP. The chip places it four times, once in
 each receive slice.
 
-![layout of run R11: macros in purple, cell rows, pins by edge, M8 and M9 straps of VDD (red) and VSS (blue)](runs/r11_layout.png)
+![layout of run R13: macros in purple, cell rows, pins by edge, M8 and M9 straps of VDD (red) and VSS (blue)](runs/r13_layout.png)
 
 The design is **not signed off** and **not released**. The RTL is frozen
-from commit 4476133. The last layout that went through every stage and the
-full sign-off is R11 (scripts of commit 3cb4d2c, sign-off run S11), whose
-verdict is FAIL: setup misses by 58.1 ps in every at-speed mode, 167 pins miss
-the slew limit, the port skew limit is missed in capture mode, and the rtl
-check fails. The scripts have changed since (register naming in synthesis, a
-fixed outline, the clock slew repair, hold repair margins and the ECO stage
-in the chain to GDS), and the layout R12 built with them is described under
+from commit 4476133, with one change since, for a reason from the sign-off
+report (commit 43f50e5, design review L1: the reset synchronizers stay in
+the reset path in test mode). The last full sign-off run is S11 on layout
+R11 (scripts of commit 3cb4d2c), whose verdict is FAIL, and the table below
+gives its figures. The newest layout is R13 (commit 43f50e5), which went
+through every stage to GDS and the project's own checks, and through the
+timing groups of the sign-off alone (run S13T). It is described under
 Current work. Each open item stands in `signoff/pending` with its figure and
 cause.
 
@@ -36,14 +36,14 @@ cause.
 | bench | every run passes, on RTL and netlists | 12 of 12 runs; 24 of 24 on the synthesized and final netlists | S11, 3cb4d2c |
 | coverage | 90% of lines and of branches | passed, one written exclusion | S11, 3cb4d2c |
 | mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 17 of 20 | S11, 3cb4d2c |
-| outline | die at most 57,500 um2 | 336.96 x 170.64 um (57,499 um2) | R11, R12 |
-| utilization | 54% at the start | 53.4% at the floorplan, 54% after placement, 56.2% final | R12, R11 |
-| core_clk setup, every at-speed mode, slow corner | no negative slack | -58.1 ps (77 endpoints in func) | S11, 3cb4d2c |
-| hold, every mode and corner | no negative slack | met (+3.8 ps) | S11, 3cb4d2c |
+| outline | die at most 57,500 um2 | 336.96 x 170.64 um (57,499 um2) | R11, R12, R13 |
+| utilization | 54% at the start | 54% after placement (R13), 56.2% final (R11) | R13, R11 |
+| core_clk setup, every at-speed mode, slow corner | no negative slack | -17.6 ps in func (30 endpoints), -36.2 ps in capture and tap, -31.4 ps in bist | S13T on R13, 43f50e5 |
+| hold, every mode and corner | no negative slack | -0.19 ps at FF, one scan_in port path | S13T on R13, 43f50e5 |
 | clock pin slew | 60 ps at the typical corner | 54.0 ps at TT, 59.9 ps at SS | S11, 3cb4d2c |
 | port skew | 45.45 ps | 59.7 ps in capture mode at SS (7 bank pin registers) | S11, 3cb4d2c |
-| signal slew | 320 ps | 167 pins over, worst 357 ps at SS | S11, 3cb4d2c |
-| routing | no overflow, no DRC | no overflow, 0 router violations, no DRC marker | R11, S11 |
+| signal slew | 320 ps | 118 pins over, worst 369.7 ps at SS | S13T on R13, 43f50e5 |
+| routing | no overflow, no DRC | no overflow, 0 router violations (R13); no DRC marker (S11 on R11) | R13, S11 |
 | SLVT share | at most 35% of cells | 5.2% of 100,302 cells | S11, 3cb4d2c |
 | cells | sign-off ceiling 1.5 x 100,000 after synthesis | 91,085 after synthesis, 100,302 final | S11, 3cb4d2c |
 | static IR drop | 3% per rail, worse of traffic and scan shift | 2.31% (VSS, traffic at 88.6 mW); scan shift 0.82% VDD, 1.10% VSS at 44.2 mW (estimates) | S11, 3cb4d2c |
@@ -51,50 +51,60 @@ cause.
 | scan capture of the BIST multiplexers | a multiplexer fault is caught | passes on the final netlist, fails at exactly the broken bit | S11, 3cb4d2c |
 | BIST on the final netlist | passes on good memories, reports a failing cell | 23,114 cycles; row 45, bit 21 reported by each of the 12 macros | S11, 3cb4d2c |
 | rtl equivalence | the final netlist equals the RTL | fails; registers of equal function are not paired even under one name (tool, run N1) | N1 |
-| CI time | about 20 minutes | 24.8 minutes on a clean clone | CI1 |
+| CI time | about 20 minutes | 24.8 minutes on a clean clone, alone (CI1); 28.0 minutes beside the R13 placement | CI1 |
 
 Every slack, power and IR figure that involves the macros rests on the
 fakeram views, which are typical-only, so these figures are estimates.
 
 ## Current work
 
-The scripts now differ from those of R11 in six ways, each with its run
+Layout R13 is `make own-checks` on a clean clone of commit 43f50e5 with an
+empty build folder. Against R12 it takes three changes, each with its run
 record:
 
-- Synthesis keeps registers out of memory read ports, maps register arrays to
-  flip-flops without widening and names each flip-flop exactly after its RTL
-  register bit (N1). The rtl check still fails, because it leaves registers
-  of equal function unpaired even where both sides carry one name; that row
-  is listed as a fault of the check, and the bench on the synthesized and
-  final netlists (gatesim) and the equivalence of the final netlist with the
-  synthesized one are what stand in. No own RTL-to-netlist check has been
-  written.
-- The outline is fixed at the specification's die.
-- The clock slew repair updates timing before each round and never adds tree
-  depth, which had made the bank pin registers 60 ps late (C12).
-- Hold repair keeps 60 ps of setup slack after the tree and at global
-  routing, also under the shift constraints (C12).
-- The ECO stage (repair on the extracted routed layout, then routing of the
-  changed nets) is written and its repair works (E11, R12), but its routing
-  session failed on R12, so the final stage still takes the detailed route
-  and `make eco`, `make eco-route` stand outside the chain to GDS.
-- CI runs its steps side by side (CI1).
+- The reset synchronizers stay in the reset path in test mode, so
+  core_rst_n no longer reaches every register's reset in an at-speed
+  capture cycle (design review L1). The bench passes with its reset case
+  changed to the synchronizer's latency, and the scan capture bench holds
+  both synchronizers at 1 (R13).
+- Global route runs setup repair once more after hold repair, around the
+  hold cells, then hold repair with 20 ps of setup margin (G13: R12's global
+  route from -60.4 to +0.1 ps).
+- The synthesis of commit 9c06df0 (registers out of memory read ports,
+  arrays mapped without widening, exact flip-flop names, N1).
 
-Layout R12 (synthesis of commit da9c072, scripts of commit d847074) routed
-with no violation in 2 hours on 8 threads. Its ECO repair took setup from
--61.0 ps to +10.1 ps in func mode and to -10.6 ps with test_mode at 1, by the
-flow's own extraction, and added 190 hold cells. The routing session of the
-ECO was killed out of memory at 46 GB on 10 threads, and on 4 threads it
-reported 1.5 million violations a third of the way through its first pass and
-was stopped, so R12 has no final layout, GDS or final timing (R12 record). No sign-off run has been made on R12, so none of its figures is in the table above. The
-next full run (`make signoff SIGNOFF_FLAGS=--record` from an empty build
-folder) also takes the synthesis of commit 9c06df0, and is the run of record
-that the release waits for.
+R13 in func mode at the slow corner, by the flow's parasitics: -3.3 ps after
+placement, -1.8 ps after the tree, -2.9 ps at global route with no overflow,
+0 router violations after 2 hours of detailed routing on 10 threads, and at
+the final stage -17.6 ps of setup (TNS -151 ps), -6.8 ps of hold at the slow
+corner and -6.7 ps at the fast one, and a clock pin slew of 66.0 ps at TT (7
+pins over 60 ps). The own checks pass on its final netlist (R13 record).
+The timing groups of the sign-off alone on R13 (S13T, no sign-off) read
+-17.6 ps in func, -36.2 ps in capture and tap and -31.4 ps in bist at the
+slow corner, hold 0.19 ps short on one scan_in port path at FF, and 118
+signal pins over the slew limit, all loads of one placement buffer with 109
+loads. The table above gives these figures, and S11's where S13T did not
+measure. The other checks, power and IR were not run on R13.
 
-Weaknesses that are known and open: the ECO routing in a session of its
-own does not work (out of memory on 10 threads, 1.5 million violations on 4),
-so the ECO stage does not yet deliver a routed layout; hold repair puts some hold cells on pins that a setup-critical path shares
-with a short one (C12); the rtl check; and no own RTL-to-netlist check.
+The ECO stage does not serve the chain yet. Its repair works: on R13's
+routed layout it took setup from -17.6 ps to +10.1 ps and repaired hold with
+152 cells (E13). But a routing session that starts from a saved database
+reroutes every net, as E12 found, so routing the ECO costs a second full
+detailed route of about 2 hours, and the final stage still takes the
+detailed route. The clock pin slew after routing is not repaired by it
+either.
+
+An own RTL-to-netlist check (`make rtl-equiv`, N2) stands in for the rtl
+check of the sign-off, which leaves registers of equal function unpaired. It
+pairs every netlist flip-flop by name but has no verdict yet: 457 of its
+points fail at one cycle, 311 of them in u_regs, and its proofs hang in
+single SAT calls. It is not among the own checks, and its failing case has
+not been run.
+
+Known and open: the ECO's routing; setup, hold and clock pin slew that
+worsen from global route to the routed layout (R13); hold cells on pins that
+a setup-critical path shares with a short one (C12); the rtl check and the
+own check that stands in for it.
 
 ## Use
 
@@ -110,7 +120,8 @@ Verilog and KLayout, with the ASAP7 platform of the flow.
 | `make bench` | the testbench runs through signoff |
 | `make model` | the Murphi models of the reassembly protocol (outside CI; needs the Debian package rumur) |
 | `make grt`, `make route` | the flow up to global routing, and detailed routing from the saved global route (about 2 hours and 43 GB at 10 threads) |
-| `make eco`, `make eco-route` | repair on the extracted routed layout, and routing of the repaired nets (on 4 threads, because on 10 it passed 46 GB; it must run alone) |
+| `make eco`, `make eco-route` | repair on the extracted routed layout, and routing of the repaired nets, outside the chain to GDS: the routing session reroutes every net, like the detailed route (E12) |
+| `make rtl-equiv` | the own equivalence check of the synthesized netlist against the RTL, which has no verdict yet (N2) |
 | `make final` | fill, the final checks, GDS, netlist and one timing view a corner, from the detailed route |
 | `make own-checks` | the project's own checks on the final layout, each with its failing case, side by side: placement, SLVT share, scan chain description and rules, reset check, scan shift simulation, scan capture simulation of the BIST multiplexers and BIST simulation |
 | `make signoff` | the flow to GDS, `make own-checks`, then `signoff run` in every mode, and power and IR drop again on the scan shift workload (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
