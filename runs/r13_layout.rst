@@ -108,3 +108,14 @@ were not run on R13.
    * - signal slew over 320 ps
      - 167 pins, worst 357 ps
      - 118 pins, worst 369.7 ps, loads of one placement buffer with 109 loads
+   * - port skew in capture mode
+     - 59.7 ps, 7 registers over 45.45 ps
+     - 31.7 ps, none over
+   * - clock pin slew, typical corner
+     - 54.0 ps
+     - 47.9 ps
+
+The clocks group passed every item except the stale pending row for port
+skew in capture mode, which the clone still carried and which is now
+removed. The sign-off reads less clock pin slew than the final stage of the
+flow (66.0 ps).

@@ -305,3 +305,12 @@ measures them has run.
      - not run
      - not run
      - Layout with the reset synchronizers kept in test mode (R13)
+   * - G14
+     - global route of R13's tree with a fanout limit of 64 and a 15 ps setup margin in the second pass
+     - met (-2.9 in R13)
+     - 0
+     - met
+     - 0
+     - not run
+     - not measured
+     - Fanout limit and setup margin at global route (G14)

@@ -61,6 +61,11 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 source $::env(FLOW_SCRIPTS)/modes.tcl
 free_test_controls
+
+# A placement buffer drove 109 loads in R13 and broke the slew limit at
+# sign-off although the estimate passed. Nets over 64 loads are split here.
+# A limit of 24 at placement had cost 232 ps (P9).
+set_max_fanout 64 [current_design]
 repair_design -slew_margin 20
 if {$::env(SETUP_REPAIR)} {
   foreach test_mode {0 1} {
@@ -87,11 +92,12 @@ read_func_constraints
 # (R12, -60.4 ps after hold repair from +0.1 ps before). The same repair on
 # the routed layout won the slack back by resizing around the hold cells, so
 # it runs here too. Buffer removal is skipped, so that the hold cells stay,
-# and hold repair then keeps 20 ps of setup slack.
+# and hold repair then keeps 20 ps of setup slack. The detailed route of
+# R13 lost 15 ps against this stage, which the 15 ps setup margin covers.
 if {$::env(SETUP_REPAIR)} {
   foreach test_mode {0 1} {
     hold_at_speed_modes $test_mode
-    repair_timing -setup -skip_buffer_removal -verbose
+    repair_timing -setup -skip_buffer_removal -setup_margin 15 -verbose
   }
   free_test_controls
   unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]

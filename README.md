@@ -40,8 +40,8 @@ cause.
 | utilization | 54% at the start | 54% after placement (R13), 56.2% final (R11) | R13, R11 |
 | core_clk setup, every at-speed mode, slow corner | no negative slack | -17.6 ps in func (30 endpoints), -36.2 ps in capture and tap, -31.4 ps in bist | S13T on R13, 43f50e5 |
 | hold, every mode and corner | no negative slack | -0.19 ps at FF, one scan_in port path | S13T on R13, 43f50e5 |
-| clock pin slew | 60 ps at the typical corner | 54.0 ps at TT, 59.9 ps at SS | S11, 3cb4d2c |
-| port skew | 45.45 ps | 59.7 ps in capture mode at SS (7 bank pin registers) | S11, 3cb4d2c |
+| clock pin slew | 60 ps at the typical corner | 47.9 ps at TT | S13T on R13, 43f50e5 |
+| port skew | 45.45 ps | 31.7 ps at SS in every at-speed mode, capture included | S13T on R13, 43f50e5 |
 | signal slew | 320 ps | 118 pins over, worst 369.7 ps at SS | S13T on R13, 43f50e5 |
 | routing | no overflow, no DRC | no overflow, 0 router violations (R13); no DRC marker (S11 on R11) | R13, S11 |
 | SLVT share | at most 35% of cells | 5.2% of 100,302 cells | S11, 3cb4d2c |
@@ -83,7 +83,8 @@ The timing groups of the sign-off alone on R13 (S13T, no sign-off) read
 -17.6 ps in func, -36.2 ps in capture and tap and -31.4 ps in bist at the
 slow corner, hold 0.19 ps short on one scan_in port path at FF, and 118
 signal pins over the slew limit, all loads of one placement buffer with 109
-loads. The table above gives these figures, and S11's where S13T did not
+loads. Port skew (31.7 ps in capture, against 59.7 ps in S11) and clock pin
+slew (47.9 ps at TT) pass in every mode. The table above gives these figures, and S11's where S13T did not
 measure. The other checks, power and IR were not run on R13.
 
 The ECO stage does not serve the chain yet. Its repair works: on R13's
@@ -100,6 +101,11 @@ pairs every netlist flip-flop by name but has no verdict yet: 457 of its
 points fail at one cycle, 311 of them in u_regs, and its proofs hang in
 single SAT calls. It is not among the own checks, and its failing case has
 not been run.
+
+Global route now also splits nets over 64 loads and keeps 15 ps of setup
+margin in its second setup pass (G14, judged at global route only: setup
+met, 135 nets split), for the slew net and the 15 ps that R13 lost in
+routing. The next full run takes them.
 
 Known and open: the ECO's routing; setup, hold and clock pin slew that
 worsen from global route to the routed layout (R13); hold cells on pins that
