@@ -8,12 +8,13 @@ terminated stream to the classifier on its east edge, and has its register
 port, TAP, clocks, resets and test controls on its south edge. The block is
 supplied only through its M9 straps, from bumps directly above it.
 
-The current layout is run R11 and its sign-off run is S11. The block is not
-signed off. The verdict of S11 is FAIL, and setup misses by 58.1 ps in every
-at-speed mode among other items. Figures marked S11 come from that run. Figures
-marked R11 were taken from the R11 layout for this document and were not
-produced by a run of record. Every figure will be renewed from the run of
-record.
+The block is not signed off. The last layout with a full sign-off run is R11,
+whose run S11 gives FAIL, with setup missed by 58.1 ps in every at-speed mode
+among other items. Figures marked S11 come from that run, and figures marked
+R11 were taken from the R11 layout for this document. The newer layout R13
+has the same outline and pins and passed the project's own checks, and only
+the timing groups of the sign-off were run on it (S13T). None of these runs
+is a run of record, and every figure will be renewed from that run.
 
 Views
 =====
@@ -296,8 +297,9 @@ bypassed the reset synchronizer. core_rst_n reached the synchronous reset of
 every core_clk register, 7 of 2,575 port registers lay 59.7 ps from the mean
 at SS, and the reset path missed its budget by 19.3 ps. The synchronizers now
 stay in the reset path in every mode (design review L1), so core_rst_n and
-reg_rst_n reach only the synchronizers' first stage. No sign-off run has
-measured this yet.
+reg_rst_n reach only the synchronizers' first stage. On layout R13 the
+largest distance from the mean is 31.7 ps at SS in every at-speed mode,
+capture included (timing groups of the sign-off alone, run S13T).
 
 Power
 =====
