@@ -17,11 +17,13 @@ The design is **not signed off** and **not released**. The RTL is frozen
 from commit 4476133, with one change since, for a reason from the sign-off
 report (commit 43f50e5, design review L1: the reset synchronizers stay in
 the reset path in test mode). The last full sign-off run is S11 on layout
-R11 (scripts of commit 3cb4d2c), whose verdict is FAIL, and the table below
-gives its figures. The newest layout is R13 (commit 43f50e5), which went
-through every stage to GDS and the project's own checks, and through the
-timing groups of the sign-off alone (run S13T). It is described under
-Current work. Each open item stands in `signoff/pending` with its figure and
+R11 (scripts of commit 3cb4d2c), whose verdict is FAIL. The newest layout
+is R13 (commit 43f50e5), which went through every stage to GDS and the
+project's own checks, and through the timing groups of the sign-off alone
+(run S13T). The table gives S13T's figures where that run measured them and
+S11's for the rest. R13 is described under Current work. Later commits
+change the global route stage (G14), so a layout built from them differs
+from R13. Each open item stands in `signoff/pending` with its figure and
 cause.
 
 ## Targets and results
@@ -84,16 +86,15 @@ The timing groups of the sign-off alone on R13 (S13T, no sign-off) read
 slow corner, hold 0.19 ps short on one scan_in port path at FF, and 118
 signal pins over the slew limit, all loads of one placement buffer with 109
 loads. Port skew (31.7 ps in capture, against 59.7 ps in S11) and clock pin
-slew (47.9 ps at TT) pass in every mode. The table above gives these figures, and S11's where S13T did not
-measure. The other checks, power and IR were not run on R13.
+slew (47.9 ps at TT) pass in every mode. The other checks, power and IR were
+not run on R13.
 
 The ECO stage does not serve the chain yet. Its repair works: on R13's
 routed layout it took setup from -17.6 ps to +10.1 ps and repaired hold with
 152 cells (E13). But a routing session that starts from a saved database
 reroutes every net, as E12 found, so routing the ECO costs a second full
 detailed route of about 2 hours, and the final stage still takes the
-detailed route. The clock pin slew after routing is not repaired by it
-either.
+detailed route.
 
 An own RTL-to-netlist check (`make rtl-equiv`, N2) stands in for the rtl
 check of the sign-off, which leaves registers of equal function unpaired. It
@@ -107,8 +108,8 @@ margin in its second setup pass (G14, judged at global route only: setup
 met, 135 nets split), for the slew net and the 15 ps that R13 lost in
 routing. The next full run takes them.
 
-Known and open: the ECO's routing; setup, hold and clock pin slew that
-worsen from global route to the routed layout (R13); hold cells on pins that
+Known and open: the ECO's routing; setup and hold that worsen from global
+route to the routed layout (R13); hold cells on pins that
 a setup-critical path shares with a short one (C12); the rtl check and the
 own check that stands in for it.
 
