@@ -53,7 +53,7 @@ cause.
 | scan capture of the BIST multiplexers | a multiplexer fault is caught | passes on the final netlist, fails at exactly the broken bit | S11, 3cb4d2c |
 | BIST on the final netlist | passes on good memories, reports a failing cell | 23,114 cycles; row 45, bit 21 reported by each of the 12 macros | S11, 3cb4d2c |
 | rtl equivalence | the final netlist equals the RTL | fails; registers of equal function are not paired even under one name (tool, run N1) | N1 |
-| CI time | about 20 minutes | 31.9 minutes on a clean clone of a976796 with nothing beside it (mutants 18.8 of them); 24.8 minutes in CI1 | a976796, CI1 |
+| CI time | about 20 minutes | 31.9 minutes on a clean clone of a976796 with nothing beside it (its function checks ended at 18.8 minutes); 24.8 minutes in CI1 | a976796, CI1 |
 
 Every slack, power and IR figure that involves the macros rests on the
 fakeram views, which are typical-only, so these figures are estimates.
