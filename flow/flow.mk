@@ -128,16 +128,19 @@ ROUTE_INPUTS = $(FLOW_BUILD_DIR)/5_1_global_route.odb $(FLOW_ROOT)/flow/scripts/
 ECO_INPUTS = $(FLOW_BUILD_DIR)/5_route.odb $(FLOW_ROOT)/flow/scripts/eco.tcl $(FLOW_ROOT)/flow/scripts/modes.tcl \
   $(FLOW_ROOT)/constraints/tte_func.sdc $(FLOW_ROOT)/constraints/tte_shift.sdc $(FLOW_ROOT)/constraints/tte_common.tcl
 ECO_ROUTE_INPUTS = $(FLOW_BUILD_DIR)/5_2_eco.odb $(FLOW_ROOT)/flow/scripts/eco_route.tcl
-FINAL_INPUTS = $(FLOW_BUILD_DIR)/5_route.odb $(FLOW_ROOT)/flow/scripts/final.tcl \
+VT_ECO_INPUTS = $(FLOW_BUILD_DIR)/5_route.odb $(FLOW_ROOT)/flow/scripts/vt_eco.tcl $(FLOW_ROOT)/flow/scripts/modes.tcl \
+  $(FLOW_ROOT)/constraints/tte_func.sdc $(FLOW_ROOT)/constraints/tte_shift.sdc $(FLOW_ROOT)/constraints/tte_common.tcl
+FINAL_INPUTS = $(FLOW_BUILD_DIR)/5_4_vt_eco.odb $(FLOW_ROOT)/flow/scripts/final.tcl \
   $(FLOW_ROOT)/flow/scripts/timing_view.tcl \
   $(FLOW_ROOT)/constraints/tte_func.sdc $(FLOW_ROOT)/constraints/tte_common.tcl
 
-.PHONY: cts grt route eco eco-route final
+.PHONY: cts grt route eco eco-route vt-eco final
 cts: $(FLOW_BUILD_DIR)/4_cts.odb
 grt: $(FLOW_BUILD_DIR)/5_1_global_route.odb
 route: $(FLOW_BUILD_DIR)/5_route.odb
 eco: $(FLOW_BUILD_DIR)/5_2_eco.odb
 eco-route: $(FLOW_BUILD_DIR)/5_3_eco_route.odb
+vt-eco: $(FLOW_BUILD_DIR)/5_4_vt_eco.odb
 final: $(FLOW_BUILD_DIR)/6_final.gds
 
 $(FLOW_BUILD_DIR)/4_cts.odb: $(FLOW_BUILD_DIR)/cts.inputs
@@ -158,8 +161,7 @@ $(FLOW_BUILD_DIR)/5_route.odb: $(FLOW_BUILD_DIR)/route.inputs
 # The ECO repairs slew, setup and hold on the extracted routed layout, and
 # its nets are routed in a session of their own. A routing session that
 # starts from a saved database reroutes every net (E12), so the ECO costs a
-# full detailed route and stays outside the chain. The final stage takes the
-# detailed route.
+# full detailed route and stays outside the chain.
 $(FLOW_BUILD_DIR)/5_2_eco.odb: $(FLOW_BUILD_DIR)/eco.inputs
 	@echo "eco: $(FLOW_BUILD_DIR)/5_2_eco.log"
 	@$(OPENROAD_LAYOUT) -log 5_2_eco.log $(FLOW_ROOT)/flow/scripts/eco.tcl
@@ -171,6 +173,13 @@ $(FLOW_BUILD_DIR)/5_3_eco_route.odb: $(FLOW_BUILD_DIR)/eco_route.inputs
 	@echo "eco route: $(FLOW_BUILD_DIR)/5_3_eco_route.log"
 	@cd $(FLOW_BUILD_DIR) && $(LAYOUT_ENV) $(OPENROAD) -exit -no_splash -threads $(ECO_ROUTE_CORES) \
 	  -log 5_3_eco_route.log $(FLOW_ROOT)/flow/scripts/eco_route.tcl
+
+# The threshold-flavour ECO repairs setup, slew and hold on the extracted
+# routed layout by swaps between flavours of one footprint, which leave every
+# wire in place, so it needs no routing and the final stage takes its result.
+$(FLOW_BUILD_DIR)/5_4_vt_eco.odb: $(FLOW_BUILD_DIR)/vt_eco.inputs
+	@echo "vt eco: $(FLOW_BUILD_DIR)/5_4_vt_eco.log"
+	@$(OPENROAD_LAYOUT) -log 5_4_vt_eco.log $(FLOW_ROOT)/flow/scripts/vt_eco.tcl
 
 # The final stage writes the layout and GDS, then one timing view a corner,
 # each in a session of its own.
@@ -187,4 +196,5 @@ $(FLOW_BUILD_DIR)/grt.inputs: $(FLOW_BUILD_DIR)/4_cts.odb
 $(FLOW_BUILD_DIR)/route.inputs: $(FLOW_BUILD_DIR)/5_1_global_route.odb
 $(FLOW_BUILD_DIR)/eco.inputs: $(FLOW_BUILD_DIR)/5_route.odb
 $(FLOW_BUILD_DIR)/eco_route.inputs: $(FLOW_BUILD_DIR)/5_2_eco.odb
-$(FLOW_BUILD_DIR)/final.inputs: $(FLOW_BUILD_DIR)/5_route.odb
+$(FLOW_BUILD_DIR)/vt_eco.inputs: $(FLOW_BUILD_DIR)/5_route.odb
+$(FLOW_BUILD_DIR)/final.inputs: $(FLOW_BUILD_DIR)/5_4_vt_eco.odb

@@ -12,7 +12,7 @@ foreach lib $::env(FAST_LIBS) {
   read_liberty -corner fast $lib
 }
 
-read_db $::env(STAGE_DIR)/5_route.odb
+read_db $::env(STAGE_DIR)/5_4_vt_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS_DIR)/tte_func.sdc
 

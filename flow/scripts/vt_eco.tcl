@@ -1,0 +1,308 @@
+suppress_message STA 1212
+
+# Threshold-flavour ECO on the routed layout
+#
+# The detailed route loses setup slack against the estimate of the global
+# route, and a change that moves or adds a pin needs a second full detailed
+# route at this size (E12). The three threshold flavours of a cell (R, L, SL)
+# share one footprint and one set of pin shapes and differ only in their
+# implant layers, so a swap between them leaves every wire as it is. This
+# stage repairs setup and slew by swapping cells to a faster flavour, and
+# hold by swapping cells on short paths to a slower one, on the extracted
+# routed layout. It then proves that no cell was added, removed or moved,
+# that no connection changed, and that each changed cell kept its function
+# and size, and stops otherwise.
+
+# corners
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+
+read_db $::env(STAGE_DIR)/5_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS_DIR)/tte_func.sdc
+source $::env(FLOW_SCRIPTS)/modes.tcl
+
+# Only flavour swaps happen here, so every cell may take the flavour of
+# its own kind, including those that the placement and repair steps bar
+# from new use.
+
+# parasitics of the routed wires, as the final stage extracts them
+source $::env(SET_RC)
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+set_wire_rc -clock -layer M5
+# The resizer tells the global router of every swapped cell, which stops
+# the session (signal 11 in GlobalRouter::addDirtyNet) unless the router
+# holds the design's nets. The incremental global route loads them, and is
+# never ended, so no net is routed again.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6-M7 0.0
+global_route -start_incremental
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(STAGE_DIR)/5_4_vt_eco_start.spef
+read_spef -corner slow $::env(STAGE_DIR)/5_4_vt_eco_start.spef
+read_spef -corner fast $::env(STAGE_DIR)/5_4_vt_eco_start.spef
+
+set block [ord::get_db_block]
+set report [open $::env(STAGE_DIR)/5_4_vt_eco.rpt w]
+
+# worst slack in ps for each corner, under the constraints that are
+# loaded: setup and hold, or hold alone where setup has no meaning (with
+# the test controls free, scan_en lets shift paths count at speed)
+proc slack_line {label checks} {
+  set fields {}
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    set field $corner
+    if {"setup" in $checks} {
+      append field [format " setup %7.1f" [expr {1e12 * [sta::worst_slack_scene $scene max]}]]
+    }
+    append field [format " hold %7.1f" [expr {1e12 * [sta::worst_slack_scene $scene min]}]]
+    lappend fields $field
+  }
+  set line [format "%-34s %s" $label [join $fields ", "]]
+  puts $line
+  puts $::report $line
+}
+
+# every mode's slack, with the case analysis of each
+proc report_modes {stage} {
+  hold_at_speed_modes 0
+  slack_line "$stage, test_mode 0" {setup hold}
+  hold_at_speed_modes 1
+  slack_line "$stage, test_mode 1" {setup hold}
+  free_test_controls
+  slack_line "$stage, test controls free" {hold}
+  read_shift_constraints
+  slack_line "$stage, shift" {hold}
+  read_func_constraints
+}
+
+# The flavour is the last field of the cell name: NAND2xp5_ASAP7_75t_SL.
+proc flavour_of {master_name} {
+  if {[regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master_name -> base flavour]} {
+    return [list $base $flavour]
+  }
+  return {}
+}
+
+# the next flavour in the given direction, or an empty string
+proc other_flavour {master_name direction} {
+  set parts [flavour_of $master_name]
+  if {$parts eq ""} {
+    return ""
+  }
+  lassign $parts base flavour
+  set order [expr {$direction eq "faster" ? {R L SL} : {SL L R}}]
+  set next [lindex $order [expr {[lsearch $order $flavour] + 1}]]
+  if {$next eq ""} {
+    return ""
+  }
+  set lib_cell [get_lib_cells -quiet */$base$next]
+  if {[llength $lib_cell] == 0} {
+    return ""
+  }
+  return [lindex $lib_cell 0]
+}
+
+# the state of every cell before the ECO: master, place and connections
+proc cell_state {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return [list [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus] $pins]
+}
+set before {}
+set masters_before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [cell_state $inst]
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+report_modes "routed"
+
+# setup
+# Swaps only: no buffering, sizing, pin swap, cloning or removal, which
+# would move pins. On the routed R13 this extraction and the sign-off's
+# gave the same worst at-speed path (-36.2 ps); the 20 ps margin leaves
+# room for paths on which they differ.
+set setup_margin 20
+foreach test_mode {0 1} {
+  hold_at_speed_modes $test_mode
+  repair_timing -setup -sequence vt_swap -setup_margin $setup_margin \
+    -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal \
+    -skip_size_down -skip_last_gasp -verbose
+}
+free_test_controls
+report_modes "after setup swaps"
+
+# slew
+# Nets are searched against a tighter limit than the Liberty's 320 ps, for
+# room against the sign-off's extraction, and each driver of a violating
+# pin takes the next faster flavour. A pin of the report that cannot be
+# found again stops the stage.
+set slew_search_limit 260
+proc slew_violator_drivers {limit} {
+  set drivers {}
+  set lost {}
+  set_max_transition $limit [current_design]
+  set file $::env(STAGE_DIR)/5_4_vt_eco_slew.rpt
+  report_check_types -max_slew -violators -scenes [sta::find_scene slow] > $file
+  set stream [open $file]
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^\s*(\S+/\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+      set pin [get_pins -quiet $pin_name]
+      if {[llength $pin] == 0} {
+        lappend lost $pin_name
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      }
+    }
+  }
+  close $stream
+  read_func_constraints
+  if {[llength $lost] > 0} {
+    error "vt eco: [llength $lost] pins of the slew report not found: [lrange $lost 0 9]"
+  }
+  return [dict keys $drivers]
+}
+set slew_swaps 0
+set slew_left {}
+foreach round {1 2} {
+  free_test_controls
+  foreach name [slew_violator_drivers $slew_search_limit] {
+    set inst [get_cells $name]
+    set faster [other_flavour [get_property $inst ref_name] faster]
+    if {$faster eq ""} {
+      lappend slew_left $name
+      continue
+    }
+    replace_cell $inst $faster
+    incr slew_swaps
+  }
+}
+free_test_controls
+set slew_left [lsort -unique $slew_left]
+puts $report [format "%-34s %d swaps, %d drivers without a faster flavour" \
+  "slew under $slew_search_limit ps" $slew_swaps [llength $slew_left]]
+
+# hold
+# Each path that misses hold, with its margin, gets its combinational
+# cells swapped to the next slower flavour, one cell at a time from the
+# start of the path, as long as the cell's output keeps 40 ps of setup
+# slack. That slack is read with the test controls free, which also times
+# scan shift paths at speed, so the guard is stricter than any mode.
+# Clock tree cells and flip-flops are left alone.
+set hold_margin 5
+set hold_keep_setup 40
+# The paths are read first into names, since a swap retimes the design
+# and the path objects of the search do not outlive it.
+proc hold_swaps {margin keep_setup} {
+  set swaps 0
+  foreach corner {fast slow} {
+    set scene [sta::find_scene $corner]
+    set paths {}
+    foreach end [find_timing_paths -path_delay min -scenes $scene -group_path_count 2000 \
+                   -endpoint_path_count 1 -slack_max [expr {$margin * 1e-12}]] {
+      set drivers {}
+      foreach pin [[$end path] pins] {
+        if {![$pin is_top_level_port] && [$pin is_driver]} {
+          lappend drivers [get_full_name $pin]
+        }
+      }
+      set end_pin [$end pin]
+      lappend paths [list [get_full_name $end_pin] [$end_pin is_top_level_port] $drivers]
+    }
+    foreach path $paths {
+      lassign $path end_name end_is_port drivers
+      set end_object [expr {$end_is_port ? [get_ports $end_name] : [get_pins $end_name]}]
+      foreach driver $drivers {
+        if {[get_property $end_object slack_min] >= $margin * 1e-12} {
+          break
+        }
+        set pin [get_pins $driver]
+        set inst [get_cells -of_objects $pin]
+        set ref [get_property $inst ref_name]
+        if {[regexp {^(SDF|DFF|DHL|DLL|ICG|ASYNC)} $ref]} {
+          continue
+        }
+        set slower [other_flavour $ref slower]
+        if {$slower eq ""} {
+          continue
+        }
+        set setup_slack [get_property $pin slack_max]
+        if {$setup_slack eq "" || $setup_slack < $keep_setup * 1e-12} {
+          continue
+        }
+        replace_cell $inst $slower
+        incr swaps
+      }
+    }
+  }
+  return $swaps
+}
+free_test_controls
+set hold_func [hold_swaps $hold_margin $hold_keep_setup]
+read_shift_constraints
+set hold_shift [hold_swaps $hold_margin $hold_keep_setup]
+read_func_constraints
+puts $report [format "%-34s %d swaps in the test modes, %d in shift" \
+  "hold under $hold_margin ps" $hold_func $hold_shift]
+
+report_modes "after the ECO"
+
+# proof that only flavours changed
+set changed 0
+set faults {}
+set flavour_counts {R 0 L 0 SL 0}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  set parts [flavour_of $master]
+  if {$parts ne "" && ![string match TAPCELL* $master]} {
+    dict incr flavour_counts [lindex $parts 1]
+  }
+  if {![dict exists $before $name]} {
+    lappend faults "added $name"
+    continue
+  }
+  if {[cell_state $inst] ne [dict get $before $name]} {
+    lappend faults "moved or reconnected $name"
+  }
+  set old [dict get $masters_before $name]
+  if {$old ne $master} {
+    incr changed
+    set old_parts [flavour_of $old]
+    set old_master [[ord::get_db] findMaster $old]
+    set new_master [$inst getMaster]
+    if {$old_parts eq "" || $parts eq "" || [lindex $old_parts 0] ne [lindex $parts 0]
+        || [$old_master getWidth] != [$new_master getWidth]
+        || [$old_master getHeight] != [$new_master getHeight]} {
+      lappend faults "$name changed from $old to $master"
+    }
+  }
+}
+if {[llength [$block getInsts]] != [dict size $before]} {
+  lappend faults "cell count changed from [dict size $before] to [llength [$block getInsts]]"
+}
+puts $report [format "%-34s %d" "cells swapped" $changed]
+puts $report [format "%-34s R %d, L %d, SL %d" "flavours after the ECO" \
+  [dict get $flavour_counts R] [dict get $flavour_counts L] [dict get $flavour_counts SL]]
+close $report
+if {[llength $faults] > 0} {
+  error "vt eco: [llength $faults] changes beyond flavour swaps: [lrange $faults 0 9]"
+}
+
+write_db $::env(STAGE_DIR)/5_4_vt_eco.odb
