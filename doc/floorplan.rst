@@ -47,8 +47,11 @@ flush with the north edge has its M4 pins on track. The die adds a margin of
      - 328.32 x 166.32 um
 
 The first synthesis of the RTL gave 86,097 cells, of which 20,515 are
-flip-flops, against the plan's 44,000. The outline follows the netlist, so
-it grows with it, and the band under the macros grows with the height.
+flip-flops, against the plan's 44,000. The outline first followed the
+netlist. Since RTL freeze it is fixed: a core of 332.64 x 166.32 um in a die
+of 336.96 x 170.64 um (57,499 um2, within the specification's limit of
+57,500 um2), sized from the netlist of that time at 54% utilization, and the
+floorplan script states it as numbers.
 
 Macros
 ------

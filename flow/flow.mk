@@ -181,6 +181,21 @@ $(FLOW_BUILD_DIR)/5_4_vt_eco.odb: $(FLOW_BUILD_DIR)/vt_eco.inputs
 	@echo "vt eco: $(FLOW_BUILD_DIR)/5_4_vt_eco.log"
 	@$(OPENROAD_LAYOUT) -log 5_4_vt_eco.log $(FLOW_ROOT)/flow/scripts/vt_eco.tcl
 
+# The stage's proof must stop it when a repair step also resizes a cell
+# (tests/cases/vt_eco_resize.tcl), before it writes a database.
+VT_ECO_BAD_DIR = $(FLOW_BUILD_DIR)/vt-eco-bad
+.PHONY: vt-eco-bad
+vt-eco-bad: $(FLOW_BUILD_DIR)/5_route.odb
+	mkdir -p $(VT_ECO_BAD_DIR)
+	ln -sf $< $(VT_ECO_BAD_DIR)/5_route.odb
+	rm -f $(VT_ECO_BAD_DIR)/5_4_vt_eco.odb
+	! cd $(VT_ECO_BAD_DIR) && $(LAYOUT_ENV) STAGE_DIR=$(VT_ECO_BAD_DIR) $(OPENROAD) -exit -no_splash -threads $(NUM_CORES) \
+	  $(FLOW_ROOT)/tests/cases/vt_eco_resize.tcl > $(VT_ECO_BAD_DIR)/vt_eco_bad.log 2>&1
+	grep -q '^failing case: .* resized from BUFx2 to BUFx3' $(VT_ECO_BAD_DIR)/vt_eco_bad.log
+	grep -q 'vt eco: [0-9]* changes beyond flavour swaps: .*changed from BUFx2_ASAP7_75t_R to BUFx3_ASAP7_75t_R' \
+	  $(VT_ECO_BAD_DIR)/vt_eco_bad.log
+	test ! -e $(VT_ECO_BAD_DIR)/5_4_vt_eco.odb
+
 # The final stage writes the layout and GDS, then one timing view a corner,
 # each in a session of its own.
 $(FLOW_BUILD_DIR)/6_final.gds: $(FLOW_BUILD_DIR)/final.inputs

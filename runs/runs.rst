@@ -314,3 +314,21 @@ measures them has run.
      - not run
      - not measured
      - Fanout limit and setup margin at global route (G14)
+   * - N3
+     - rtl check of signoff 1.6d alone on R13
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - The rtl check of signoff 1.6d on R13 (N3)
+   * - E14
+     - threshold-flavour ECO on the R13 routed layout, no final stage
+     - +20.1 with test_mode at 0 and at 1 (flow's extraction; -36.2 before)
+     - 0
+     - +2.7 at the fast corner (-5.4 before)
+     - 0 (no wire changed)
+     - not run
+     - not measured
+     - Threshold-flavour ECO on the R13 routed layout (E14)

@@ -1,0 +1,103 @@
+Threshold-flavour ECO on the R13 routed layout (E14)
+====================================================
+
+Run E14 is the first run of the threshold-flavour ECO stage
+(flow/scripts/vt_eco.tcl, make target ``vt-eco``) on R13's routed database,
+on 4 threads. The ECO that inserts buffers (E13) repairs the routed layout
+but needs a second full detailed route of about two hours (E12). This stage
+changes only the threshold flavour of cells (R, L or SL), which keeps each
+cell's footprint and pin shapes, so every wire stays valid and no routing
+follows. The final stage now takes its database.
+
+What the stage does
+-------------------
+
+1. It extracts the routed layout as the final stage does and reads each
+   mode's worst slack with the case analysis of that mode.
+2. Setup: ``repair_timing -setup -sequence vt_swap`` with a 20 ps margin,
+   once with test_mode at 0 and once at 1, with buffering, sizing, pin
+   swaps, cloning and removal switched off.
+3. Slew: the drivers of pins over 260 ps at the slow corner take the next
+   faster flavour, in two rounds.
+4. Hold: on each path under 5 ps of hold slack at the fast and slow
+   corners, in every mode and then in shift mode, combinational cells take
+   the next slower flavour while their output keeps 40 ps of setup slack.
+5. It checks every cell against its state before the ECO (place,
+   orientation, placement status, the net on each pin) and that a changed
+   cell kept its function, width and height, and stops if anything else
+   changed.
+
+The first attempt stopped at the first swap with signal 11 in
+GlobalRouter::addDirtyNet: the resizer reports each swapped cell to the
+global router, which held no nets in a session that had not routed. An
+incremental global route that is started and never ended loads them, and
+no net is routed again.
+
+Figures
+-------
+
+Lines from the stage's report (flow's extraction)::
+
+   routed, test_mode 0                slow setup   -36.2 hold    -5.6, fast setup   228.7 hold    -5.4
+   routed, test_mode 1                slow setup   -36.2 hold    -5.6, fast setup   228.7 hold    -5.4
+   routed, shift                      slow hold     4.3, fast hold    -0.0
+   [INFO RSZ-0051] Resized 267 instances: 0 up, 0 up match, 0 down, 267 VT
+   after setup swaps, test_mode 0     slow setup    20.1 hold     3.3, fast setup   226.5 hold    -0.4
+   slew under 260 ps                  11 swaps, 7 drivers without a faster flavour
+   hold under 5 ps                    1 swaps in the test modes, 0 in shift
+   after the ECO, test_mode 0         slow setup    20.1 hold    13.7, fast setup   226.5 hold     2.7
+   after the ECO, test_mode 1         slow setup    20.1 hold    19.2, fast setup   276.0 hold     2.7
+   after the ECO, shift               slow hold    14.7, fast hold     2.7
+   cells swapped                      279
+   flavours after the ECO             R 59574, L 35786, SL 5279
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, flow's extraction of the routed layout
+     - R13 routed
+     - after the ECO
+   * - setup WNS at the slow corner, test_mode 0 (func, BIST)
+     - -36.2 ps
+     - +20.1 ps
+   * - setup WNS at the slow corner, test_mode 1 (capture)
+     - -36.2 ps
+     - +20.1 ps
+   * - hold WNS at the fast corner, every mode
+     - -5.4 ps
+     - +2.7 ps
+   * - SLVT cells
+     - 5,003 of 100,639 (5.0%)
+     - 5,279 (5.2%)
+   * - cells added, removed, moved or reconnected
+     - (none)
+     - 0
+   * - wall time, peak memory
+     - (none)
+     - 16.7 minutes, 4.8 GB
+
+The test_mode 0 figure of -36.2 ps is the path that S13T gave in capture
+mode (u_mbist.bist_run to the write data of u_bank2_hi's macro, -36.2 ps),
+so on that path this extraction and the sign-off's agree. The stage's
+earlier func line of -17.6 ps (E13, R13's final report) holds the BIST
+select at 0 and so leaves those paths out.
+
+Slew: the worst net of S13T (net15713, driven by the BUFx5 place15714 to
+109 loads, 370 ps here) is not repaired by a flavour swap: its driver's
+pins remain over the search limit. The fanout limit at global route (G14)
+splits such nets in the next layout.
+
+Hold: the single hold swap and the setup swaps together left 2.7 ps at the
+fast corner, under the 5 ps aim. The setup guard of 40 ps is read with
+the test controls free, where scan shift paths count at speed, which
+stops most candidates.
+
+The ECO database of E14 was not taken to a final stage or signed off. Its
+figures are the flow's own extraction. The stage runs in the chain from
+commit fe25116, so the run of record is its first measure by the sign-off.
+
+The first attempt extracted the layout and wrote its parasitics before it
+stopped. The two later runs, the second one with the committed script,
+read those parasitics from a copy of the script that leaves out the
+extraction step, and gave the same figures; the stage itself extracts,
+which adds about 4 minutes.
