@@ -69,7 +69,7 @@ xcheck-bad: $(XCHECK_DIR)/tte_xcheck
 model:
 	$(MAKE) -C model all
 
-# sign-off of the final layout: the project's own checks, then the signoff command in every mode,
+# sign-off of the final layout: the project's own checks, the signoff command in every mode,
 # and power and IR drop once more on the scan shift workload (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
 FINAL_ODB = $(FLOW_BUILD_DIR)/6_final.odb
 FINAL_NETLIST = $(FLOW_BUILD_DIR)/6_final.v
@@ -86,11 +86,18 @@ own-checks: final
 	$(MAKE) -j$(OWN_JOBS) $(FINAL_CHECKS) scan-chains xcheck xcheck-bad scan-check scan-check-bad scan scan-bad \
 	  capture capture-bad bist-netlist bist-netlist-bad
 
-# The shift workload's power and IR run also follows a failing verdict, and
-# the target then fails with the verdict's status.
-signoff: own-checks
-	status=0; $(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/tte || status=$$?; \
-	  $(SIGNOFF) -D variant=shift --only power,ir --out build/signoff/tte-shift && exit $$status
+# The own checks, the sign-off and the shift workload's power and IR run are
+# independent once the final layout stands, so they run side by side, and
+# each runs to its end even when another fails; the target fails if any does.
+.PHONY: signoff-run signoff-shift
+signoff: final
+	$(MAKE) --keep-going --jobs=3 own-checks signoff-run signoff-shift
+
+signoff-run: final
+	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/tte
+
+signoff-shift: final
+	$(SIGNOFF) -D variant=shift --only power,ir --out build/signoff/tte-shift
 
 # power sources of the sign-off configuration, from the bumps over the grid
 bump-sources: $(FLOW_BUILD_DIR)/2_pdn.odb
