@@ -191,8 +191,8 @@ vt-eco-bad: $(FLOW_BUILD_DIR)/5_route.odb
 	rm -f $(VT_ECO_BAD_DIR)/5_4_vt_eco.odb
 	! cd $(VT_ECO_BAD_DIR) && $(LAYOUT_ENV) STAGE_DIR=$(VT_ECO_BAD_DIR) $(OPENROAD) -exit -no_splash -threads $(NUM_CORES) \
 	  $(FLOW_ROOT)/tests/cases/vt_eco_resize.tcl > $(VT_ECO_BAD_DIR)/vt_eco_bad.log 2>&1
-	grep -q '^failing case: .* resized from BUFx2 to BUFx3' $(VT_ECO_BAD_DIR)/vt_eco_bad.log
-	grep -q 'vt eco: [0-9]* changes beyond flavour swaps: .*changed from BUFx2_ASAP7_75t_R to BUFx3_ASAP7_75t_R' \
+	grep -q '^failing case: .* resized from BUFx2_ASAP7_75t_[SLR]* to BUFx3_ASAP7_75t_[SLR]*$$' $(VT_ECO_BAD_DIR)/vt_eco_bad.log
+	grep -q 'vt eco: [0-9]* changes beyond flavour swaps: .*changed from BUFx2_ASAP7_75t_[SLR]* to BUFx3_ASAP7_75t_[SLR]*' \
 	  $(VT_ECO_BAD_DIR)/vt_eco_bad.log
 	test ! -e $(VT_ECO_BAD_DIR)/5_4_vt_eco.odb
 

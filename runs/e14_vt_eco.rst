@@ -101,3 +101,37 @@ stopped. The two later runs, the second one with the committed script,
 read those parasitics from a copy of the script that leaves out the
 extraction step, and gave the same figures; the stage itself extracts,
 which adds about 4 minutes.
+
+Failing case of the stage's proof
+---------------------------------
+
+``make vt-eco-bad`` runs the stage through tests/cases/vt_eco_resize.tcl,
+which resizes the first BUFx2 it finds to the BUFx3 of the same flavour
+inside the first setup repair. It was run with the target's commands by
+hand on the routed database of R14 (beside the sign-off run of that
+layout, in a folder of its own, 18.7 minutes on 4 threads), since make in
+the record's clone would have hashed that build's stage inputs while its
+run was going on. openroad ended with status 1 and wrote no database, and
+both lines that the target looks for were there::
+
+   failing case: place14650 resized from BUFx2_ASAP7_75t_L to BUFx3_ASAP7_75t_L
+   Error: vt_eco_resize.tcl, 22 vt eco: 1 changes beyond flavour swaps:
+     {place14650 changed from BUFx2_ASAP7_75t_L to BUFx3_ASAP7_75t_L}
+
+A first try of the case stopped earlier with "no BUFx2_ASAP7_75t_R to
+resize": the layout has BUFx2 only in the L and SL flavours, so the case
+now takes any flavour.
+
+Weakness: the stage's first report line
+---------------------------------------
+
+The stage reads the constraints before the parasitics. The port budgets
+of the constraints follow the clock latency that the session computes when
+they are read, so the first line ("routed") times the port paths against
+budgets from a layout without wire parasitics, and every later line against
+budgets from the extracted one. On R14 a fresh session on the ECO's
+database in the same order reads hold at the fast corner as -5.6 ps on the
+scan_in[7] path, where the stage's own later lines read +0.1 ps; the
+budgets are the likely cause of the difference, which was not traced
+further. The sign-off's figure decides; the next version of the stage should read the
+constraints after the parasitics.

@@ -127,11 +127,13 @@ Verilog and KLayout, with the ASAP7 platform of the flow.
 | `make bench` | the testbench runs through signoff |
 | `make model` | the Murphi models of the reassembly protocol (outside CI; needs the Debian package rumur) |
 | `make grt`, `make route` | the flow up to global routing, and detailed routing from the saved global route (about 2 hours and 43 GB at 10 threads) |
-| `make eco`, `make eco-route` | repair on the extracted routed layout, and routing of the repaired nets, outside the chain to GDS: the routing session reroutes every net, like the detailed route (E12) |
+| `make vt-eco` | the threshold-flavour ECO on the extracted routed layout: setup, slew and hold repaired by swaps between the R, L and SL flavours of a cell, which move no pin, so no routing follows; the final stage takes its result (E14) |
+| `make vt-eco-bad` | the failing case of that ECO's proof: a repair that also resizes one buffer must stop the stage |
+| `make eco`, `make eco-route` | repair with new buffers on the extracted routed layout, and routing of the repaired nets, outside the chain to GDS: the routing session reroutes every net, like the detailed route (E12) |
 | `make rtl-equiv` | the own equivalence check of the synthesized netlist against the RTL, which has no verdict yet (N2) |
-| `make final` | fill, the final checks, GDS, netlist and one timing view a corner, from the detailed route |
+| `make final` | fill, the final checks, GDS, netlist and one timing view a corner, from the threshold-flavour ECO's database |
 | `make own-checks` | the project's own checks on the final layout, each with its failing case, side by side: placement, SLVT share, scan chain description and rules, reset check, scan shift simulation, scan capture simulation of the BIST multiplexers and BIST simulation |
-| `make signoff` | the flow to GDS, `make own-checks`, then `signoff run` in every mode, and power and IR drop again on the scan shift workload (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
+| `make signoff` | the flow to GDS, then side by side `make own-checks`, `signoff run` in every mode, and power and IR drop again on the scan shift workload (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
 | `make handoff` | the hand-off views of the final layout in build/handoff, read back in plain sta |
 | `make picture` | the layout picture of the final layout |
 | `make bump-sources` | the power source points of the sign-off configuration, from the bumps over the power grid |
