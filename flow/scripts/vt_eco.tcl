@@ -10,8 +10,8 @@ suppress_message STA 1212
 # stage repairs setup and slew by swapping cells to a faster flavour, and
 # hold by swapping cells on short paths to a slower one, on the extracted
 # routed layout. It then proves that no cell was added, removed or moved,
-# that no connection changed, and that each changed cell kept its function
-# and size, and stops otherwise.
+# that no connection or wire changed, and that each changed cell kept its
+# function and size, and stops otherwise.
 
 # corners
 define_corners slow fast
@@ -36,14 +36,18 @@ source $::env(SET_RC)
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 set_wire_rc -clock -layer M5
-# The resizer tells the global router of every swapped cell, which stops
-# the session (signal 11 in GlobalRouter::addDirtyNet) unless the router
-# holds the design's nets. The incremental global route loads them, and is
-# never ended, so no net is routed again.
+# The resizer tells the global router of every swapped cell. In a session
+# that has not routed, that stopped the session (signal 11 in
+# GlobalRouter::addDirtyNet). With an incremental global route left open,
+# the router took the wires of every net on a swapped cell (535 nets
+# without a wire in R14, found by the sign-off's LVS). An incremental
+# global route that is started and ended at once, with no change between,
+# leaves no callback behind, and a swap then keeps every wire.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.0
 global_route -start_incremental
+global_route -end_incremental
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(STAGE_DIR)/5_4_vt_eco_start.spef
@@ -127,6 +131,19 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [cell_state $inst]
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
+
+# every routed net and the number of entries of its wire
+proc wire_state {} {
+  set wires {}
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      dict set wires [$net getName] [$wire count]
+    }
+  }
+  return $wires
+}
+set wires_before [wire_state]
 
 report_modes "routed"
 
@@ -294,6 +311,19 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set wires_after [wire_state]
+set wire_faults 0
+dict for {name count} $wires_before {
+  if {![dict exists $wires_after $name]} {
+    lappend faults "wire of $name removed"
+    incr wire_faults
+  } elseif {[dict get $wires_after $name] != $count} {
+    lappend faults "wire of $name changed"
+    incr wire_faults
+  }
+}
+puts $report [format "%-34s %d of %d" "routed nets with their wires" \
+  [expr {[dict size $wires_before] - $wire_faults}] [dict size $wires_before]]
 if {[llength [$block getInsts]] != [dict size $before]} {
   lappend faults "cell count changed from [dict size $before] to [llength [$block getInsts]]"
 }
