@@ -10,8 +10,9 @@ suppress_message STA 1212
 # stage repairs setup and slew by swapping cells to a faster flavour, and
 # hold by swapping cells on short paths to a slower one, on the extracted
 # routed layout. It then proves that no cell was added, removed or moved,
-# that no connection or wire changed, and that each changed cell kept its
-# function and size, and stops otherwise.
+# that no connection changed, and that each changed cell kept its function
+# and size; applies the swaps to a fresh copy of the routed database; and
+# proves there that every routed net kept its wire. It stops otherwise.
 
 # corners
 define_corners slow fast
@@ -36,13 +37,14 @@ source $::env(SET_RC)
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 set_wire_rc -clock -layer M5
-# The resizer tells the global router of every swapped cell. In a session
-# that has not routed, that stopped the session (signal 11 in
-# GlobalRouter::addDirtyNet). With an incremental global route left open,
-# the router took the wires of every net on a swapped cell (535 nets
-# without a wire in R14, found by the sign-off's LVS). An incremental
-# global route that is started and ended at once, with no change between,
-# leaves no callback behind, and a swap then keeps every wire.
+# The resizer tells the global router of every swapped cell, which stopped
+# a session that had not routed (signal 11 in GlobalRouter::addDirtyNet).
+# An incremental global route, started and ended with no change between,
+# prepares the router. The resizer's swaps still take the wires of the nets
+# on each swapped cell in this session (535 nets in R14, found by the
+# sign-off's LVS, and again with the route ended), so this session only
+# decides the swaps, and they are applied to a fresh copy of the routed
+# database at the end.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.0
@@ -132,18 +134,6 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
-# every routed net and the number of entries of its wire
-proc wire_state {} {
-  set wires {}
-  foreach net [[ord::get_db_block] getNets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      dict set wires [$net getName] [$wire count]
-    }
-  }
-  return $wires
-}
-set wires_before [wire_state]
 
 report_modes "routed"
 
@@ -311,7 +301,49 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set wires_after [wire_state]
+if {[llength [$block getInsts]] != [dict size $before]} {
+  lappend faults "cell count changed from [dict size $before] to [llength [$block getInsts]]"
+}
+puts $report [format "%-34s %d" "cells swapped" $changed]
+puts $report [format "%-34s R %d, L %d, SL %d" "flavours after the ECO" \
+  [dict get $flavour_counts R] [dict get $flavour_counts L] [dict get $flavour_counts SL]]
+if {[llength $faults] > 0} {
+  close $report
+  error "vt eco: [llength $faults] changes beyond flavour swaps: [lrange $faults 0 9]"
+}
+
+# The swaps go onto a fresh copy of the routed database, by a plain master
+# swap that keeps the wires, and every routed net must keep its wire
+# there, entry for entry.
+set routed [odb::dbDatabase_create]
+odb::read_db $routed $::env(STAGE_DIR)/5_route.odb
+set routed_block [[$routed getChip] getBlock]
+proc wire_state {block} {
+  set wires {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      dict set wires [$net getName] [$wire count]
+    }
+  }
+  return $wires
+}
+set wires_before [wire_state $routed_block]
+set applied 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {$master eq [dict get $masters_before $name]} {
+    continue
+  }
+  set target [$routed_block findInst $name]
+  if {$target eq "NULL" || ![$target swapMaster [$routed findMaster $master]]} {
+    lappend faults "$name not swapped to $master in the routed copy"
+    continue
+  }
+  incr applied
+}
+set wires_after [wire_state $routed_block]
 set wire_faults 0
 dict for {name count} $wires_before {
   if {![dict exists $wires_after $name]} {
@@ -322,17 +354,18 @@ dict for {name count} $wires_before {
     incr wire_faults
   }
 }
+foreach target [$routed_block getInsts] {
+  set inst [$block findInst [$target getName]]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne [[$target getMaster] getName]} {
+    lappend faults "[$target getName] differs between the session and the routed copy"
+  }
+}
+puts $report [format "%-34s %d" "swaps applied to the routed copy" $applied]
 puts $report [format "%-34s %d of %d" "routed nets with their wires" \
   [expr {[dict size $wires_before] - $wire_faults}] [dict size $wires_before]]
-if {[llength [$block getInsts]] != [dict size $before]} {
-  lappend faults "cell count changed from [dict size $before] to [llength [$block getInsts]]"
-}
-puts $report [format "%-34s %d" "cells swapped" $changed]
-puts $report [format "%-34s R %d, L %d, SL %d" "flavours after the ECO" \
-  [dict get $flavour_counts R] [dict get $flavour_counts L] [dict get $flavour_counts SL]]
 close $report
 if {[llength $faults] > 0} {
-  error "vt eco: [llength $faults] changes beyond flavour swaps: [lrange $faults 0 9]"
+  error "vt eco: [llength $faults] faults in the routed copy: [lrange $faults 0 9]"
 }
 
-write_db $::env(STAGE_DIR)/5_4_vt_eco.odb
+odb::write_db $routed $::env(STAGE_DIR)/5_4_vt_eco.odb
