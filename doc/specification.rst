@@ -684,17 +684,18 @@ of it at the start.
    ===============================  ==============  ===============================  =========
    figure                           first estimate  measured                         run
    ===============================  ==============  ===============================  =========
-   cells after synthesis            43,100          91,085                           S11
-   flip-flops                                       23,844                           S11
-   hold cells                       about 7,800     3,308                            R11
-   cells in the final netlist,      about 50,000    100,302                          S11
+   cells after synthesis            43,100          91,589                           R14
+   sequential cells                                 23,814                           R14
+   hold cells                       about 7,800     3,363                            R14
+   cells in the final netlist,      about 50,000    101,016                          R14
    without fill and taps
    cell area at the floorplan,      7,200 µm²       14,925 µm²                       P8
    scan cells counted
-   cell area in the final layout                    16,525 µm²                       S11
-   core                             284 × 142 µm    332.64 × 166.32 µm               R11
-   utilization                      54%             53.3% at the floorplan, 54%      P8, S11
-                                                    after placement, 56.2% final
+   cell area in the final layout,                   16,816 µm²                       R14
+   taps counted
+   core                             284 × 142 µm    332.64 × 166.32 µm               R14
+   utilization                      54%             53.3% at the floorplan, 54%      P8, R14
+                                                    after placement, 57% final
    ===============================  ==============  ===============================  =========
 
 The reasons for the growth are given under Cell budget.
@@ -804,8 +805,8 @@ queues four headers, four beats and 16 decisions, readout keeps five beats
 ahead of the realigner, and the scrubber keeps a creation tick for each of the
 64 contexts. These stores hold 10,949 flip-flops, 46% of the total. Every
 stored bit is a scan flip-flop of 0.36 µm² with its share of a read
-multiplexer, and the sequential cells take 8,696 µm², 53% of the cell area of
-the final layout (R11).
+multiplexer, and the sequential cells take 8,685 µm², 52% of the cell area of
+the final layout (R14).
 
 .. table:: Flip-flops by unit (final netlist of R11)
 

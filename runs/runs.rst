@@ -332,3 +332,39 @@ measures them has run.
      - not run
      - not measured
      - Threshold-flavour ECO on the R13 routed layout (E14)
+   * - R14
+     - run of record: make signoff from an empty build folder, with the threshold-flavour ECO; the ECO lost the wires of 535 nets
+     - +20.0 after the ECO (flow's extraction; -24.8 routed)
+     - 0
+     - +0.1 at the fast corner (flow's extraction)
+     - 0
+     - 0 router violations
+     - 31,363 (57%) with the macros
+     - Run of record R14 and its sign-off S14
+   * - S14
+     - sign-off of R14 in every mode, with --record
+     - met in every mode and corner
+     - 0
+     - -21.1 at FF, 20 endpoints, on nets without wires
+     - not judged
+     - LVS: 535 open nets; DRC markers around them
+     - (as R14)
+     - Run of record R14 and its sign-off S14
+   * - R14F
+     - R14's detailed route through the fixed ECO (52439a9) and the final stage
+     - +20.0 (flow's extraction)
+     - 0
+     - +0.1 at the fast corner (flow's extraction)
+     - 0
+     - 0 router violations
+     - 31,363 (57%) with the macros
+     - Run of record R14 and its sign-off S14
+   * - S14F
+     - sign-off's lvs, drc, routing, slack, clocks and electrical groups alone on R14F
+     - met in every mode and corner
+     - 0
+     - met in every mode and corner
+     - @@S14F_ROUTING@@
+     - DRC 3 of 3, LVS 7 of 7
+     - (as R14)
+     - Run of record R14 and its sign-off S14

@@ -1,0 +1,101 @@
+Run of record R14 and its sign-off S14
+======================================
+
+R14 is ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of the
+repository with its build folder linked to an empty cache folder, on this
+machine. S14 is the sign-off part of that run. The verdict is FAIL: the
+threshold-flavour ECO of that commit took the wires of 535 nets, which the
+sign-off's LVS found open. R14F is the same routed layout with the ECO
+fixed (commit 52439a9), taken to the final stage by the stage commands of
+that commit, and S14F is the sign-off's layout and timing groups on it.
+
+How the run went
+----------------
+
+The chain started at 07:41 on commit 0724f7e with an empty build folder.
+It was restarted twice, and once its pending list was renewed, each time
+at a commit that changed none of the inputs of the stages already built,
+so that make kept those stages by their input hashes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - time
+     - commit
+     - what happened
+   * - 07:41
+     - 0724f7e
+     - synthesis, floorplan, power grid, placement (07:47 to 08:03), clock
+       tree (08:03 to 08:15); global route begun
+   * - 08:21
+     - fe25116
+     - make stopped one minute into global route and started again with
+       the threshold-flavour ECO in the chain; global route again (to
+       08:35), detailed route (08:36 to 10:21)
+   * - 10:25
+     - e27a929
+     - make stopped as the ECO began and started again, so that the own
+       checks, the sign-off and the shift power run go side by side
+   * - 10:48
+     - ff2c49b
+     - the pending list of the clone renewed while the final stage ran,
+       before the sign-off read it (setup and hold rows removed after the
+       ECO's figures, slew row renewed)
+
+The stage inputs of synthesis to detailed route are the same in all four
+commits.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figure (flow's parasitics, func mode at the slow corner unless named)
+   * - placement
+     - -3.3 ps; 30,060 um2 of cells, 54% utilization
+   * - clock tree
+     - -1.8 ps; clock pin slew 54.6 ps; macro input hold +10.2 ps
+   * - global route
+     - 0 overflow; setup and hold met at both corners; 135 fanout
+       violations split with 370 buffers in 164 nets (the limit of 64 from
+       G14)
+   * - detailed route
+     - 0 violations after 1 hour 44 minutes on 10 threads, 41.7 GB at peak
+       (R13: 2 hours)
+   * - threshold-flavour ECO
+     - -24.8 ps before (test_mode at 0 and at 1), +20.0 and +20.3 ps after,
+       274 cells swapped; hold at the fast corner +0.1 ps after
+   * - final
+     - 107,706 cells routed; 31,363 um2 with the macros (57%); SLVT 5,494
+       of 101,016 cells (5.4%)
+
+Own checks
+----------
+
+All own checks passed on R14's final netlist and database, each with its
+failing case failing as it should: placement check, SLVT share (5.4%,
+limit 35%), scan chain description and rules (8 chains of 2,935 and 2,936
+flip-flops, chain 3 with two lockup latches), reset check (XCHECK PASS; the
+case without reset gives XCHECK FAIL), scan shift simulation (8 chains,
+3,008 shift cycles; the broken chain case fails 1 of 8), scan capture
+simulation of the BIST multiplexers (12 wrappers, 4 patterns, 5,760
+capture bits; the broken multiplexer case misses exactly the broken bit)
+and the BIST simulation (23,114 core_clk cycles on good memories; with a
+stuck cell at row 45, bit 21 every one of the 12 macros reports it).
+R14 and R14F have the same final netlist (compared byte for byte), and
+the same placement, so these results hold for R14F.
+
+The ECO's loss of wires
+-----------------------
+
+The stage's proof compared cells, places and connections, but not wires.
+The resizer's swaps took the wires of the 535 nets on the 274 swapped
+cells, and the final stage, which has no check of unrouted nets, wrote the
+layout and GDS. The sign-off found it: LVS with 535 open nets and 18
+database shapes missing from the GDS, and parasitics with 535 nets without
+wires at every corner. The stage now checks the wires (E14F below), and
+with that check it stopped on the same database (535 of 102,105 routed nets
+without their wires) until the swaps were applied to a fresh copy of the
+routed database.
