@@ -8,21 +8,26 @@ terminated stream to the classifier on its east edge, and has its register
 port, TAP, clocks, resets and test controls on its south edge. The block is
 supplied only through its M9 straps, from bumps directly above it.
 
-The block is not signed off. The last layout with a full sign-off run is R11,
-whose run S11 gives FAIL, with setup missed by 58.1 ps in every at-speed mode
-among other items. Figures marked S11 come from that run, and figures marked
-R11 were taken from the R11 layout for this document. The newer layout R13
-has the same outline and pins and passed the project's own checks, and only
-the timing groups of the sign-off were run on it (S13T). None of these runs
-is a run of record, and every figure will be renewed from that run.
+The block is not signed off. The run of record is R14 with its sign-off
+S14 (FAIL), whose threshold-flavour ECO lost the wires of 535 nets. R14F is
+the same detailed route through the fixed ECO, with the same netlist and
+placement, and the sign-off's layout and timing groups alone passed on it
+(S14F: LVS, DRC, setup and hold in every mode and corner), with signal
+slew still over its limit on the scan enable tree. ``make handoff`` built
+and read back every view of R14F: the same outline and the same 662 pins
+and 970 arcs as R11. Figures marked S14, S14F, R14 or R14F come from those
+runs. Figures marked S11 or R11 come from the older layout R11 of the same
+outline and were not renewed for this document. The pin section of
+R14F's layout is the same as that of R12 and R13 (compared line for line);
+the pin tables below were taken from R11 and not compared with it.
 
 Views
 =====
 
 ``make handoff`` writes the views of the final layout into build/handoff and
 reads them back in plain sta, stopping on an unmatched constraint or a port
-or arc missing from a view. On the R11 layout each view has 662 pins and 970
-arcs.
+or arc missing from a view. On the R14F layout each view has 662 pins and
+970 arcs.
 
 .. table:: Hand-off views
 

@@ -135,3 +135,26 @@ scan_in[7] path, where the stage's own later lines read +0.1 ps; the
 budgets are the likely cause of the difference, which was not traced
 further. The sign-off's figure decides; the next version of the stage should read the
 constraints after the parasitics.
+
+The lost wires, and the fix (R14, R14F)
+---------------------------------------
+
+In the run of record R14 the stage swapped 274 cells and its proof
+passed, but the sign-off found 535 open nets: every net on a swapped cell
+had lost its wire in the stage's session, and the proof compared cells,
+places and connections, not wires. The first fix (commit 092fb70) ended the
+incremental global route before the swaps, which had kept the wire of one
+cell swapped by hand, and added the wire comparison; run on R14's route, it
+stopped the stage with "535 changes beyond flavour swaps: {wire of _000052_
+removed} ...", so the resizer's swaps themselves take the wires. The
+stage (commit 52439a9) now decides the swaps in its session and applies
+them to a fresh copy of the routed database by a plain master swap. On
+R14's route (R14F, 15.3 minutes on 8 threads)::
+
+   cells swapped                      274
+   flavours after the ECO             R 59627, L 35895, SL 5494
+   swaps applied to the routed copy   274
+   routed nets with their wires       102105 of 102105
+
+The final netlist is the same as R14's, and the sign-off's LVS, DRC and
+timing groups pass on it (S14F).

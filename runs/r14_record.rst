@@ -99,3 +99,83 @@ wires at every corner. The stage now checks the wires (E14F below), and
 with that check it stopped on the same database (535 of 102,105 routed nets
 without their wires) until the swaps were applied to a fresh copy of the
 routed database.
+
+Sign-off S14 on R14
+-------------------
+
+Figures of S14 (signoff 1.6d, 8 jobs), in the order the checks ended:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, design, size, structure, equiv
+     - pass
+   * - bench, coverage, gatesim, mutants
+     - pass (17 of 17 bench items, 24 of 24 gatesim items)
+   * - power, ir
+     - pass
+   * - lvs
+     - fail: 535 of 102,110 nets open, 18 database shapes missing from the
+       GDS
+   * - drc
+     - fail: M2.S.6 (370), M3.S.6 (2,670), V1.M2.EN.2 (27,662) and V1.S.3
+       (17) on the sampled windows, and the 18 shapes of LVS; none of
+       these is left on R14F (S14F)
+   * - rtl
+     - open (tool row): 2,275 of 23,891 registers and 8 macro inputs
+   * - grid, placement, crossings (15 of 15), corners
+     - pass
+   * - parasitics
+     - fail: 535 nets without parasitics at SS, TT and FF
+   * - electrical
+     - open (slew row): 1,766 pins over 320 ps at SS, 172 at TT, worst
+       450.2 ps on SE pins of the scan_en tree
+   * - slack
+     - fail: setup met in every mode and corner; hold -21.1 ps at FF
+       (u_buffer.pin_wdata[70] to the write data of u_bank2_lo's macro),
+       20 endpoints, and -6.8 ps at TT, on nets that had lost their wires
+
+Power and IR drop on the scan shift workload (the shift run of the same
+make signoff): 44.2 mW, drop 0.81% on VDD and 1.10% on VSS, both under the
+3% limit (estimates, typical-only macro views).
+
+Sign-off groups S14F on R14F
+----------------------------
+
+``signoff run signoff/tte.toml -j 7 --only lvs,drc,routing,slack,clocks,electrical``
+in a clone of commit 52439a9 whose build folder held R14F:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lvs
+     - pass, 7 of 7
+   * - drc
+     - pass, 3 of 3 (123 of 612 windows sampled)
+   * - slack
+     - pass, 102 of 102: setup and hold in every mode at every corner
+   * - electrical
+     - open (slew row): 1,769 pins over 320 ps at SS, 172 at TT, none at
+       FF, worst 450.2 ps on SE pins of the scan_en tree
+
+Surviving mutants
+-----------------
+
+S14's mutants check passed its limits (27 of 30 caught in the draw of all
+logic, 16 of 20 in the control draw, 3 equivalent), and 7 mutants survived.
+None has a better test yet; each stays listed here until one catches it:
+
+- 9: tte_buffer.sv line 56, the bank read grant condition stuck at 1 in
+  bank_ce.
+- 16: tte_egress.sv line 107, next_valid and the last beat stuck at 1 in
+  tx_meta.
+- 27: tte_frag.sv line 537, bit 15 of hole | holes[i] stuck at 0.
+- 92: tte_parse.sv line 387, move[3] stuck at 1 in pr_first_strip.
+- 93: tte_ingress.sv line 254, take && !in_packet stuck at 0 for
+  packet_meta.
+- 108: tte_chunk.sv line 363, the clear of job_wait stuck at 1.
+- 109: tte_frag.sv line 895, current.skip == 1 stuck at 1 in packet_last.

@@ -364,7 +364,7 @@ measures them has run.
      - met in every mode and corner
      - 0
      - met in every mode and corner
-     - @@S14F_ROUTING@@
+     - not finished when recorded
      - DRC 3 of 3, LVS 7 of 7
      - (as R14)
      - Run of record R14 and its sign-off S14

@@ -11,20 +11,27 @@ in ASAP7 at 1.1 GHz (core_clk 909 ps) with 12 SRAM macros, scan and a memory
 BIST run through an IEEE 1149.1 TAP. The chip places it four times, once in
 each receive slice.
 
-![layout of run R13: macros in purple, cell rows, pins by edge, M8 and M9 straps of VDD (red) and VSS (blue)](runs/r13_layout.png)
+![layout of run R14F: macros in purple, cell rows, pins by edge, M8 and M9 straps of VDD (red) and VSS (blue)](runs/r14f_layout.png)
 
-The design is **not signed off** and **not released**. The RTL is frozen
+The design is **not signed off** and **not released**. The run of record
+is R14 with its sign-off S14: `make signoff SIGNOFF_FLAGS=--record` on a
+clean clone with an empty build folder, whose sign-off ran at commit
+ff2c49b (the R14 record gives its two restarts, which kept every stage
+already built). S14 gives FAIL. Most of that comes from the
+threshold-flavour ECO of that commit, which took the wires of 535 nets, so
+that LVS finds them open. Commit 52439a9 fixes the ECO. R14F is R14's
+detailed route taken through the fixed ECO and the final stage by that
+commit's stage commands, and S14F is the sign-off's layout and timing
+groups alone on R14F (no full sign-off). A clean checkout of 52439a9 has the
+stage inputs of R14F, but was not built from scratch. The RTL is frozen
 from commit 4476133, with one change since, for a reason from the sign-off
-report (commit 43f50e5, design review L1: the reset synchronizers stay in
-the reset path in test mode). The last full sign-off run is S11 on layout
-R11 (scripts of commit 3cb4d2c), whose verdict is FAIL. The newest layout
-is R13 (commit 43f50e5), which went through every stage to GDS and the
-project's own checks, and through the timing groups of the sign-off alone
-(run S13T). The table gives S13T's figures where that run measured them and
-S11's for the rest. R13 is described under Current work. Later commits
-change the global route stage (G14), so a layout built from them differs
-from R13. Each open item stands in `signoff/pending` with its figure and
-cause.
+report (commit 43f50e5, design review L1). The table gives S14F's figures
+for layout and timing, and S14's for the rest; R14 and R14F have the same
+netlist, cell for cell. Each open item stands in `signoff/pending` with
+its figure and cause. S14 had not ended when this was written, so
+runs/signoff.csv is not yet renewed from it. There is no release 1.0: the
+sign-off's release bars allow nothing open, and signal slew and the rtl
+check are open, so `signoff run --release` was not run.
 
 ## Targets and results
 
@@ -35,83 +42,66 @@ cause.
 | fragment rate | one fragment every 2 cycles while readout runs | 2.00 cycles per fragment | bench workload run, 4476133 |
 | BIST length | under 30,000 core_clk cycles | 23,180 through the TAP | bench bist run, 4476133 |
 | BIST diagnosis | macro, address and bit of a failing cell | reported for one macro and for every macro | bench, 4476133 |
-| bench | every run passes, on RTL and netlists | 12 of 12 runs; 24 of 24 on the synthesized and final netlists | S11, 3cb4d2c |
-| coverage | 90% of lines and of branches | passed, one written exclusion | S11, 3cb4d2c |
-| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 17 of 20 | S11, 3cb4d2c |
-| outline | die at most 57,500 um2 | 336.96 x 170.64 um (57,499 um2) | R11, R12, R13 |
-| utilization | 54% at the start | 54% after placement (R13), 56.2% final (R11) | R13, R11 |
-| core_clk setup, every at-speed mode, slow corner | no negative slack | -17.6 ps in func (30 endpoints), -36.2 ps in capture and tap, -31.4 ps in bist | S13T on R13, 43f50e5 |
-| hold, every mode and corner | no negative slack | -0.19 ps at FF, one scan_in port path | S13T on R13, 43f50e5 |
-| clock pin slew | 60 ps at the typical corner | 47.9 ps at TT | S13T on R13, 43f50e5 |
-| port skew | 45.45 ps | 31.7 ps at SS in every at-speed mode, capture included | S13T on R13, 43f50e5 |
-| signal slew | 320 ps | 118 pins over, worst 369.7 ps at SS | S13T on R13, 43f50e5 |
-| routing | no overflow, no DRC | no overflow, 0 router violations (R13); no DRC marker (S11 on R11) | R13, S11 |
-| SLVT share | at most 35% of cells | 5.2% of 100,302 cells | S11, 3cb4d2c |
-| cells | sign-off ceiling 1.5 x 100,000 after synthesis | 91,085 after synthesis, 100,302 final | S11, 3cb4d2c |
-| static IR drop | 3% per rail, worse of traffic and scan shift | 2.31% (VSS, traffic at 88.6 mW); scan shift 0.82% VDD, 1.10% VSS at 44.2 mW (estimates) | S11, 3cb4d2c |
-| scan | eight chains within two flip-flops | 8 chains of 2,939 and 2,940 flip-flops, two lockup latches; shift simulation passes | S11, 3cb4d2c |
-| scan capture of the BIST multiplexers | a multiplexer fault is caught | passes on the final netlist, fails at exactly the broken bit | S11, 3cb4d2c |
-| BIST on the final netlist | passes on good memories, reports a failing cell | 23,114 cycles; row 45, bit 21 reported by each of the 12 macros | S11, 3cb4d2c |
-| rtl equivalence | the final netlist equals the RTL | fails; registers of equal function are not paired even under one name (tool, run N1) | N1 |
-| CI time | about 20 minutes | 31.9 minutes on a clean clone of a976796 with nothing beside it (its function checks ended at 18.8 minutes); 24.8 minutes in CI1 | a976796, CI1 |
+| bench | every run passes, on RTL and netlists | 17 of 17 bench items; 24 of 24 on the synthesized and final netlists | S14, ff2c49b |
+| coverage | 90% of lines and of branches | passed, one written exclusion | S14, ff2c49b |
+| mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 16 of 20; 7 survivors listed in the R14 record, without a better test yet | S14, ff2c49b |
+| outline | die at most 57,500 um2 | 336.96 x 170.64 um (57,499 um2) | R14 |
+| utilization | 54% at the start | 54% after placement, 57% final | R14 |
+| core_clk setup, every at-speed mode | no negative slack at any corner | met in every mode and corner (slack 102 of 102 items) | S14F on R14F, 52439a9 |
+| hold, every mode and corner | no negative slack | met (S14 on R14 missed by 21.1 ps at FF on paths through nets that had lost their wires) | S14F on R14F, 52439a9 |
+| clock pin slew | 60 ps at the typical corner | not finished when this was written (S13T on R13, whose stages up to the clock tree had the same inputs: 47.9 ps at TT) | S14F on R14F, 52439a9 |
+| port skew | 45.45 ps | not finished when this was written (S13T on R13, whose stages up to the clock tree had the same inputs: 31.7 ps at SS) | S14F on R14F, 52439a9 |
+| signal slew | 320 ps | **missed**: 1,769 pins over at SS and 172 at TT, worst 450.2 ps at SS on SE pins of the scan_en tree; none at FF | S14F on R14F, 52439a9 |
+| routing, DRC, LVS | no overflow, no DRC, LVS clean | no overflow and 0 router violations (R14); the routing group of S14F had not finished when this was written; DRC 3 of 3 and LVS 7 of 7 passed (S14 on R14: 535 open nets and their DRC markers) | S14F on R14F, 52439a9 |
+| SLVT share | at most 35% of cells | 5.4% of 101,016 cells | R14 |
+| cells | sign-off ceiling 1.5 x 100,000 after synthesis | 91,589 after synthesis, 101,016 final | R14 |
+| static IR drop | 3% per rail, worse of traffic and scan shift | passed on the traffic workload (S14; its figures had not been written out when this was written); scan shift 0.81% VDD, 1.10% VSS at 44.2 mW (estimates) | S14, ff2c49b |
+| clock-domain crossings | every crossing listed and passed | 15 of 15 items | S14, ff2c49b |
+| scan | eight chains within two flip-flops | 8 chains of 2,935 and 2,936 flip-flops, two lockup latches; shift simulation passes | R14 own checks |
+| scan capture of the BIST multiplexers | a multiplexer fault is caught | passes on the final netlist (5,760 capture bits), fails at exactly the broken bit | R14 own checks |
+| BIST on the final netlist | passes on good memories, reports a failing cell | 23,114 cycles; row 45, bit 21 reported by each of the 12 macros | R14 own checks |
+| rtl equivalence | the final netlist equals the RTL | open: registers of equal function are not paired even under one name (tool; N1, N3, S14) | S14, ff2c49b |
+| CI time | about 20 minutes | 32.2 minutes on a clean clone of 52439a9, beside two sign-off runs; 31.9 minutes with nothing beside it on a976796 | 52439a9, a976796 |
 
 Every slack, power and IR figure that involves the macros rests on the
 fakeram views, which are typical-only, so these figures are estimates.
 
 ## Current work
 
-Layout R13 is `make own-checks` on a clean clone of commit 43f50e5 with an
-empty build folder. Against R12 it takes three changes, each with its run
-record:
+R14 was built from an empty build folder through every stage (R14
+record): -3.3 ps after placement, -1.8 ps after the tree, setup and hold
+met at global route with no overflow, 0 router violations after 1 hour 44
+minutes of detailed routing on 10 threads, and -24.8 ps on the routed
+layout by the flow's extraction. The new threshold-flavour ECO stage (E14)
+then swaps cells between the R, L and SL flavours, which share one
+footprint and one set of pin shapes, so no wire has to change: 274 swaps
+took setup to +20.0 ps. The final stage takes the ECO's database, so
+`make signoff` runs the ECO.
 
-- The reset synchronizers stay in the reset path in test mode, so
-  core_rst_n no longer reaches every register's reset in an at-speed
-  capture cycle (design review L1). The bench passes with its reset case
-  changed to the synchronizer's latency, and the scan capture bench holds
-  both synchronizers at 1 (R13).
-- Global route runs setup repair once more after hold repair, around the
-  hold cells, then hold repair with 20 ps of setup margin (G13: R12's global
-  route from -60.4 to +0.1 ps).
-- The synthesis of commit 9c06df0 (registers out of memory read ports,
-  arrays mapped without widening, exact flip-flop names, N1).
+In R14 the ECO's session lost the wires of the 535 nets on the swapped
+cells, which its proof did not compare and the sign-off found (LVS opens,
+parasitics, and DRC markers around them). The stage now decides the swaps
+in its session, applies them to a fresh copy of the routed database, and
+stops if a routed net there has lost or changed its wire (commit 52439a9).
+On R14's route that gave R14F, with every wire kept, and S14F passed LVS,
+DRC, setup and hold in every mode and corner.
 
-R13 in func mode at the slow corner, by the flow's parasitics: -3.3 ps after
-placement, -1.8 ps after the tree, -2.9 ps at global route with no overflow,
-0 router violations after 2 hours of detailed routing on 10 threads, and at
-the final stage -17.6 ps of setup (TNS -151 ps), -6.8 ps of hold at the slow
-corner and -6.7 ps at the fast one, and a clock pin slew of 66.0 ps at TT (7
-pins over 60 ps). The own checks pass on its final netlist (R13 record).
-The timing groups of the sign-off alone on R13 (S13T, no sign-off) read
--17.6 ps in func, -36.2 ps in capture and tap and -31.4 ps in bist at the
-slow corner, hold 0.19 ps short on one scan_in port path at FF, and 118
-signal pins over the slew limit, all loads of one placement buffer with 109
-loads. Port skew (31.7 ps in capture, against 59.7 ps in S11) and clock pin
-slew (47.9 ps at TT) pass in every mode. The other checks, power and IR were
-not run on R13.
+Open:
 
-The ECO stage does not serve the chain yet. Its repair works: on R13's
-routed layout it took setup from -17.6 ps to +10.1 ps and repaired hold with
-152 cells (E13). But a routing session that starts from a saved database
-reroutes every net, as E12 found, so routing the ECO costs a second full
-detailed route of about 2 hours, and the final stage still takes the
-detailed route.
+- Signal slew (S14F): the fanout limit of 64 that global route took on
+  (G14) split the scan_en tree with BUFx2 buffers that drive 64 scan
+  enables each, 450 ps at SE pins at the slow corner. A larger drive moves
+  pins, so the threshold-flavour ECO cannot repair it; the ECO that adds
+  and resizes cells needs a second detailed route (E12, E13). The next
+  attempt is to size the fanout buffers at global route, before routing.
+- rtl equivalence: the sign-off's check leaves registers of equal
+  function unpaired (tool row, tried again with signoff 1.6d in N3). The
+  own check written to stand in (`make rtl-equiv`, N2) has no verdict.
+- The stage's report times port paths against budgets read before the
+  parasitics (E14 record).
+- No complete sign-off of R14F: S14F ran the layout and timing groups
+  alone; the other groups ran on R14, whose netlist is the same.
 
-An own RTL-to-netlist check (`make rtl-equiv`, N2) stands in for the rtl
-check of the sign-off, which leaves registers of equal function unpaired. It
-pairs every netlist flip-flop by name but has no verdict yet: 457 of its
-points fail at one cycle, 311 of them in u_regs, and its proofs hang in
-single SAT calls. It is not among the own checks, and its failing case has
-not been run.
-
-Global route now also splits nets over 64 loads and keeps 15 ps of setup
-margin in its second setup pass (G14, judged at global route only: setup
-met, 135 nets split), for the slew net and the 15 ps that R13 lost in
-routing. The next full run takes them.
-
-Known and open: the ECO's routing; setup and hold that worsen from global
-route to the routed layout (R13); hold cells on pins that
-a setup-critical path shares with a short one (C12); the rtl check and the
-own check that stands in for it.
 
 ## Use
 
