@@ -103,7 +103,10 @@ routed database.
 Sign-off S14 on R14
 -------------------
 
-Figures of S14 (signoff 1.6d, 8 jobs), in the order the checks ended:
+Figures of S14 (signoff 1.6d, 8 jobs). The routing, exceptions and
+constrained groups, and with them the verdict line and runs/signoff.csv,
+had not ended when this record was written; S14 is a FAIL already by
+lvs, drc, parasitics and slack.
 
 .. list-table::
    :header-rows: 1
@@ -132,6 +135,8 @@ Figures of S14 (signoff 1.6d, 8 jobs), in the order the checks ended:
    * - electrical
      - open (slew row): 1,766 pins over 320 ps at SS, 172 at TT, worst
        450.2 ps on SE pins of the scan_en tree
+   * - clocks, sdc, macros
+     - pass (55 of 55, 49 of 49, 19 of 19)
    * - slack
      - fail: setup met in every mode and corner; hold -21.1 ps at FF
        (u_buffer.pin_wdata[70] to the write data of u_bank2_lo's macro),
@@ -161,6 +166,10 @@ in a clone of commit 52439a9 whose build folder held R14F:
    * - electrical
      - open (slew row): 1,769 pins over 320 ps at SS, 172 at TT, none at
        FF, worst 450.2 ps on SE pins of the scan_en tree
+   * - clocks
+     - pass
+   * - routing
+     - not ended when this record was written
 
 Surviving mutants
 -----------------

@@ -49,8 +49,8 @@ check are open, so `signoff run --release` was not run.
 | utilization | 54% at the start | 54% after placement, 57% final | R14 |
 | core_clk setup, every at-speed mode | no negative slack at any corner | met in every mode and corner (slack 102 of 102 items) | S14F on R14F, 52439a9 |
 | hold, every mode and corner | no negative slack | met (S14 on R14 missed by 21.1 ps at FF on paths through nets that had lost their wires) | S14F on R14F, 52439a9 |
-| clock pin slew | 60 ps at the typical corner | not finished when this was written (S13T on R13, whose stages up to the clock tree had the same inputs: 47.9 ps at TT) | S14F on R14F, 52439a9 |
-| port skew | 45.45 ps | not finished when this was written (S13T on R13, whose stages up to the clock tree had the same inputs: 31.7 ps at SS) | S14F on R14F, 52439a9 |
+| clock pin slew | 60 ps at the typical corner | passed in every mode and corner (clocks group of S14F; 55 of 55 items in S14) | S14F on R14F, 52439a9 |
+| port skew | 45.45 ps | passed in every mode (clocks group of S14F; 55 of 55 items in S14) | S14F on R14F, 52439a9 |
 | signal slew | 320 ps | **missed**: 1,769 pins over at SS and 172 at TT, worst 450.2 ps at SS on SE pins of the scan_en tree; none at FF | S14F on R14F, 52439a9 |
 | routing, DRC, LVS | no overflow, no DRC, LVS clean | no overflow and 0 router violations (R14); the routing group of S14F had not finished when this was written; DRC 3 of 3 and LVS 7 of 7 passed (S14 on R14: 535 open nets and their DRC markers) | S14F on R14F, 52439a9 |
 | SLVT share | at most 35% of cells | 5.4% of 101,016 cells | R14 |
