@@ -167,9 +167,13 @@ in a clone of commit 52439a9 whose build folder held R14F:
      - open (slew row): 1,769 pins over 320 ps at SS, 172 at TT, none at
        FF, worst 450.2 ps on SE pins of the scan_en tree
    * - clocks
-     - pass
+     - pass: clock pin slew 52.2 ps at TT, port skew 31.1 ps at SS for
+       core_clk
    * - routing
-     - not ended when this record was written
+     - pass, 6 of 6: 0 opens, 0 shorts, 0 rule violations
+   * - figures
+     - setup +20.0 ps at SS; hold +0.09 ps at FF in bist mode, +0.55 ps
+       in func (scan_in[7] to u_readout.walk_chunk[0][0]/SI)
 
 Surviving mutants
 -----------------

@@ -364,7 +364,7 @@ measures them has run.
      - met in every mode and corner
      - 0
      - met in every mode and corner
-     - not finished when recorded
+     - 0; routing 6 of 6 (0 opens, 0 shorts)
      - DRC 3 of 3, LVS 7 of 7
      - (as R14)
      - Run of record R14 and its sign-off S14

@@ -47,12 +47,12 @@ check are open, so `signoff run --release` was not run.
 | mutants | 26 of 30 and 14 of 20 caught | 27 of 30 and 16 of 20; 7 survivors listed in the R14 record, without a better test yet | S14, ff2c49b |
 | outline | die at most 57,500 um2 | 336.96 x 170.64 um (57,499 um2) | R14 |
 | utilization | 54% at the start | 54% after placement, 57% final | R14 |
-| core_clk setup, every at-speed mode | no negative slack at any corner | met in every mode and corner (slack 102 of 102 items) | S14F on R14F, 52439a9 |
-| hold, every mode and corner | no negative slack | met (S14 on R14 missed by 21.1 ps at FF on paths through nets that had lost their wires) | S14F on R14F, 52439a9 |
-| clock pin slew | 60 ps at the typical corner | passed in every mode and corner (clocks group of S14F; 55 of 55 items in S14) | S14F on R14F, 52439a9 |
-| port skew | 45.45 ps | passed in every mode (clocks group of S14F; 55 of 55 items in S14) | S14F on R14F, 52439a9 |
+| core_clk setup, every at-speed mode | no negative slack at any corner | met in every mode and corner: worst +20.0 ps at SS (102 of 102 slack items) | S14F on R14F, 52439a9 |
+| hold, every mode and corner | no negative slack | met: worst +0.09 ps at FF in bist mode, +0.55 ps in func (S14 on R14 missed by 21.1 ps at FF on nets that had lost their wires) | S14F on R14F, 52439a9 |
+| clock pin slew | 60 ps at the typical corner | 52.2 ps at TT, in every mode (S14F; 55 of 55 clock items in S14) | S14F on R14F, 52439a9 |
+| port skew | 45.45 ps | 31.1 ps at SS for core_clk in every at-speed mode (S14F) | S14F on R14F, 52439a9 |
 | signal slew | 320 ps | **missed**: 1,769 pins over at SS and 172 at TT, worst 450.2 ps at SS on SE pins of the scan_en tree; none at FF | S14F on R14F, 52439a9 |
-| routing, DRC, LVS | no overflow, no DRC, LVS clean | no overflow and 0 router violations (R14); the routing group of S14F had not finished when this was written; DRC 3 of 3 and LVS 7 of 7 passed (S14 on R14: 535 open nets and their DRC markers) | S14F on R14F, 52439a9 |
+| routing, DRC, LVS | no overflow, no DRC, LVS clean | no overflow, 0 router violations; routing 6 of 6 (0 opens, 0 shorts); DRC 3 of 3 and LVS 7 of 7 passed (S14 on R14: 535 open nets and their DRC markers) | S14F on R14F, 52439a9 |
 | SLVT share | at most 35% of cells | 5.4% of 101,016 cells | R14 |
 | cells | sign-off ceiling 1.5 x 100,000 after synthesis | 91,589 after synthesis, 101,016 final | R14 |
 | static IR drop | 3% per rail, worse of traffic and scan shift | passed on the traffic workload (S14; its figures had not been written out when this was written); scan shift 0.81% VDD, 1.10% VSS at 44.2 mW (estimates) | S14, ff2c49b |
