@@ -65,7 +65,13 @@ free_test_controls
 # A placement buffer drove 109 loads in R13 and broke the slew limit at
 # sign-off although the estimate passed. Nets over 64 loads are split here.
 # A limit of 24 at placement had cost 232 ps (P9).
+# The split drives each part from a BUFx2, and the same call leaves those
+# over the slew limit: in R14 the buffers that took 64 scan_en loads each
+# reached 520 ps at this stage and 450 ps at sign-off. A second call
+# repairs them (on R14's global route: 84 nets, 67 cells resized, 132
+# buffers, no pin left over the 320 ps limit).
 set_max_fanout 64 [current_design]
+repair_design -slew_margin 20
 repair_design -slew_margin 20
 if {$::env(SETUP_REPAIR)} {
   foreach test_mode {0 1} {
@@ -133,4 +139,20 @@ foreach corner {slow fast} {
   puts $report [format "%-24s %9.1f ps" "grt hold wns $corner" \
     [expr {1e12 * min(0, [sta::worst_slack_scene $scene min])}]]
 }
+# Slew pins over the Liberty limit, with the test controls free, so that the
+# scan_en and test_mode trees count. Detailed routing lengthens the wires,
+# so a pin over here is over at sign-off.
+free_test_controls
+report_check_types -max_slew -violators -scenes [sta::find_scene slow] \
+  > $::env(STAGE_DIR)/5_1_global_route_slew.rpt
+read_func_constraints
+set slew_pins 0
+set stream [open $::env(STAGE_DIR)/5_1_global_route_slew.rpt]
+foreach line [split [read $stream] \n] {
+  if {[regexp {\(VIOLATED\)} $line]} {
+    incr slew_pins
+  }
+}
+close $stream
+puts $report [format "%-24s %9d" "grt slew pins slow" $slew_pins]
 close $report
