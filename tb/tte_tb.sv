@@ -539,8 +539,9 @@ module tte_tb;
       end else begin
         tx_held = 0;
       end
-      if (tx_valid === 1'b1 && tx_sop === 1'b0 && tx_meta !== 24'h0) begin
-        fail($sformatf("tx_meta %06h without sop", tx_meta));
+      // tx_meta reads zero without sop, also in cycles without a beat
+      if (tx_sop !== 1'b1 && tx_meta !== 24'h0) begin
+        fail($sformatf("tx_meta %06h without sop, tx_valid %b", tx_meta, tx_valid));
       end
       if (tx_valid === 1'b1 && tx_eop === 1'b0 && tx_bytes !== 5'd0) begin
         fail($sformatf("tx_bytes %0d on a beat without eop", tx_bytes));
