@@ -884,6 +884,19 @@ module tte_tb;
     reg_write(ADDR_LOCAL_VALID, 32'((1 << locals) - 1));
   endtask
 
+  // 32-byte fragment with an empty payload, to 172.20.0.0 through its cut destination
+  function automatic bytes_t one_beat_badlen(input int ident);
+    header_desc d;
+    d = new();
+    d.dst = 32'hAC14_0000;
+    d.src = 32'h0AC8_0101;
+    d.ident = 16'(ident);
+    d.mf = 1;
+    d.offset = ident;
+    d.total_len = 20;
+    return stim.cut(stim.ip_frame(d, stim.random_bytes(12)), 32);
+  endfunction
+
   function automatic void send_in_order(datagram g, input int order[$], input int gap = 0, input int trailer = 0,
                                         input int group = 0);
     foreach (order[i]) begin
@@ -2004,6 +2017,55 @@ module tte_tb;
     settle();
     check_counters("one-beat fragments");
     end_case("one-beat fragments of bad length, then a datagram");
+
+    // A one-beat fragment of good length inside such a burst is cut short by its frame.
+    // Its truncation check and the release after it take even cycles from the headers,
+    // and one queued header then stands for several dropped headers behind it.
+    begin_case();
+    for (int round = 0; round < 4; round++) begin
+      mark_counters();
+      reasm_before = tx_reasm_seen;
+      foreach (busy[i]) begin
+        busy[i] = 0;
+      end
+      g = stim.new_datagram(stim.pick_tunnel(1), 200);
+      stim.plan_even(g, 2);
+      stim.pick_slot(g, busy);
+      d = new();
+      d.dst = 32'hAC14_0000;
+      d.src = 32'h0AC8_0202;
+      d.ident = 16'(100 * round);
+      slot = stim.slot_for(d.src, d.ident, 7);
+      while (busy[slot] || model.slots[slot] != null || model.slot_releasing(slot)) begin
+        d.ident = d.ident + 16'd1;
+        slot = stim.slot_for(d.src, d.ident, 7);
+      end
+      for (int n = 0; n < 10 + round; n++) begin
+        send(one_beat_badlen(n));
+      end
+      d.mf = 1;
+      d.offset = 0;
+      d.total_len = 28;
+      send(stim.cut(stim.ip_frame(d, stim.random_bytes(8)), 32));
+      for (int n = 0; n < 20; n++) begin
+        send(one_beat_badlen(n));
+      end
+      send_in_order(g, '{0, 1});
+      settle();
+      expect_step($sformatf("cut fragment, round %0d", round), FRAG_DROP_BADLEN, 30 + round);
+      expect_step($sformatf("cut fragment, round %0d", round), FRAG_RX, 3);
+      expect_step($sformatf("cut fragment, round %0d", round), REASM_ABORT, 1);
+      expect_step($sformatf("cut fragment, round %0d", round), REASM_DONE, 1);
+      if (tx_reasm_seen - reasm_before != 1) begin
+        fail($sformatf("datagram behind a cut one-beat fragment not sent in round %0d", round));
+      end
+      expect_idle($sformatf("free count after the cut fragment, round %0d", round));
+      if (total_errors() != case_errors) begin
+        break;
+      end
+    end
+    check_counters("cut one-beat fragment");
+    end_case("cut one-beat fragment inside a burst of bad lengths");
   endtask
 
   task automatic test_timeout();
