@@ -21,14 +21,24 @@ include flow/equiv.mk
 all: place check-placement xcheck
 
 # continuous integration
-# The function checks take 5 threads beside the flow with 3, and the early run
-# then takes 7 beside the single-thread checks, so CI keeps to 8. Global
-# placement barely gains from more threads and places the same with 3 as with 8.
-CI_MAKE = $(MAKE) --jobs=2 --output-sync=target NUM_CORES=3
+# The function checks and the layout checks run side by side. CI places in
+# its own build folder without the timing-driven pass of global placement,
+# which took most of the stage and which none of its checks reads. Global
+# placement barely gains from threads, so the layout side keeps to 3 and the
+# mutants take the cores.
+CI_FLOW = FLOW_BUILD_DIR=$(CURDIR)/build/ci PLACE_SCRIPT=$(CURDIR)/flow/scripts/place_quick.tcl NUM_CORES=3
 
+.PHONY: ci-function ci-layout
 ci:
-	$(CI_MAKE) SIGNOFF_JOBS=5 lint function place
-	$(CI_MAKE) SIGNOFF_JOBS=7 early xcheck xcheck-bad check-placement check-placement-bad scan-check scan-check-bad
+	$(MAKE) --jobs=2 --output-sync=target ci-function ci-layout
+
+ci-function: lint
+	$(MAKE) SIGNOFF_JOBS=10 function
+
+ci-layout:
+	$(MAKE) $(CI_FLOW) place
+	$(MAKE) --jobs=4 --output-sync=target $(CI_FLOW) SIGNOFF_JOBS=4 \
+	  early xcheck xcheck-bad check-placement check-placement-bad scan-check scan-check-bad
 
 lint:
 	verilator --lint-only -Wall -Wno-fatal --top-module tte $(RTL_FILES) tb/models/*.sv

@@ -6,6 +6,7 @@ FLOW_BUILD_DIR ?= $(FLOW_ROOT)/build/tte
 RTL_DIR ?= $(FLOW_ROOT)/rtl
 NUM_CORES ?= 8
 ROUTE_CORES ?= 10
+PLACE_SCRIPT ?= $(FLOW_ROOT)/flow/scripts/place.tcl
 OPENROAD ?= openroad
 
 # DFFHQx4 has no scan twin, and the platform resets this list, so it is set here on every call
@@ -40,7 +41,7 @@ ORFS_MAKE = env -u MAKEFLAGS -u MAKELEVEL make --no-print-directory -C $(ORFS_HO
 SYNTH_INPUTS = $(wildcard $(RTL_DIR)/*.sv) $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/synth.tcl
 FLOORPLAN_INPUTS = $(FLOW_BUILD_DIR)/1_synth.v $(FLOW_ROOT)/flow/scripts/floorplan.tcl $(FLOW_ROOT)/flow/scripts/libraries.tcl
 PDN_INPUTS = $(FLOW_BUILD_DIR)/2_floorplan.odb $(FLOW_ROOT)/flow/scripts/pdn.tcl $(FLOW_ROOT)/flow/scripts/libraries.tcl
-PLACE_INPUTS = $(FLOW_BUILD_DIR)/2_pdn.odb $(FLOW_ROOT)/flow/scripts/place.tcl $(FLOW_ROOT)/flow/scripts/scan.tcl \
+PLACE_INPUTS = $(FLOW_BUILD_DIR)/2_pdn.odb $(FLOW_ROOT)/flow/scripts/place.tcl $(FLOW_ROOT)/flow/scripts/scan.tcl $(PLACE_SCRIPT) \
   $(FLOW_ROOT)/flow/scripts/libraries.tcl \
   $(FLOW_ROOT)/constraints/tte_func.sdc $(FLOW_ROOT)/constraints/tte_common.tcl
 
@@ -75,7 +76,7 @@ $(FLOW_BUILD_DIR)/2_pdn.odb: $(FLOW_BUILD_DIR)/pdn.inputs
 
 $(FLOW_BUILD_DIR)/3_place.odb: $(FLOW_BUILD_DIR)/place.inputs
 	@echo "place: $(FLOW_BUILD_DIR)/3_place.log"
-	@$(OPENROAD_STAGE) -log 3_place.log $(FLOW_ROOT)/flow/scripts/place.tcl
+	@$(OPENROAD_STAGE) -log 3_place.log $(PLACE_SCRIPT)
 
 $(FLOW_BUILD_DIR)/floorplan.inputs: $(FLOW_BUILD_DIR)/1_synth.v
 $(FLOW_BUILD_DIR)/pdn.inputs: $(FLOW_BUILD_DIR)/2_floorplan.odb

@@ -28,8 +28,10 @@ proc um {value} {
 }
 
 # follows a pin back through buffers, inverters and clock gates to a port
+# A placement without the timing-driven pass buffers scan_en 20 deep, so the
+# search goes up to 64 cells back.
 proc source_port {iterm} {
-  for {set depth 0} {$depth < 16} {incr depth} {
+  for {set depth 0} {$depth < 64} {incr depth} {
     set net [$iterm getNet]
     if {$net eq "NULL"} {
       return ""
