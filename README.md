@@ -113,7 +113,7 @@ Verilog and KLayout, with the ASAP7 platform of the flow.
 | command | what it does |
 |---|---|
 | `make` | synthesis, floorplan, power grid and placement, the placement checks and the four-state reset check |
-| `make ci` | the test command: lint and `signoff run --only lock,design,bench,mutants,coverage` beside the flow through placement with scan stitching, then `signoff run --early` on the placed database beside the reset check, the placement and scan chain checks and their failing cases. It keeps to 8 threads and takes about 25 minutes. |
+| `make ci` | the test command: lint and `signoff run --only lock,design,bench,mutants,coverage` beside the flow through placement with scan stitching in build/ci (global placement without its timing-driven pass), then `signoff run --early` on that placed database beside the reset check, the placement and scan chain checks and their failing cases |
 | `make bench` | the testbench runs through signoff |
 | `make model` | the Murphi models of the reassembly protocol (outside CI; needs the Debian package rumur) |
 | `make grt`, `make route` | the flow up to global routing, and detailed routing from the saved global route (about 2 hours and 43 GB at 10 threads) |
