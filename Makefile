@@ -25,7 +25,8 @@ all: place check-placement xcheck
 # its own build folder without the timing-driven pass of global placement,
 # which took most of the stage and which none of its checks reads. Global
 # placement barely gains from threads, so the layout side keeps to 3 and the
-# mutants take the cores.
+# mutants take the cores. The early run starts as the function checks end,
+# and takes the cores in turn.
 CI_FLOW = FLOW_BUILD_DIR=$(CURDIR)/build/ci PLACE_SCRIPT=$(CURDIR)/flow/scripts/place_quick.tcl NUM_CORES=3
 
 .PHONY: ci-function ci-layout
@@ -37,7 +38,7 @@ ci-function: lint
 
 ci-layout:
 	$(MAKE) $(CI_FLOW) place
-	$(MAKE) --jobs=4 --output-sync=target $(CI_FLOW) SIGNOFF_JOBS=4 \
+	$(MAKE) --jobs=4 --output-sync=target $(CI_FLOW) SIGNOFF_JOBS=10 \
 	  early xcheck xcheck-bad check-placement check-placement-bad scan-check scan-check-bad
 
 lint:

@@ -808,7 +808,7 @@ stored bit is a scan flip-flop of 0.36 µm² with its share of a read
 multiplexer, and the sequential cells take 8,685 µm², 52% of the cell area of
 the final layout (R14).
 
-.. table:: Flip-flops by unit (final netlist of R11)
+.. table:: Flip-flops by unit (final netlist of R15)
 
    ==================  ==========  =================================================
    unit                flip-flops  largest stores
@@ -818,7 +818,7 @@ the final layout (R14).
    u_ingress           5,281       delay line 4,208, decision entries 480
    u_buffer            2,654       wrappers' read and compare registers 2,048, bank
                                    write data 256
-   u_readout           2,417       output queue 1,425
+   u_readout           2,414       output queue 1,431
    u_scrub             1,407       creation ticks 1,024
    u_realign           1,198       four beat stages 1,024
    u_regs              998         counters 480, LOCAL_IP 256
@@ -826,11 +826,11 @@ the final layout (R14).
    u_lookup            952         way read and compare registers 256, key pipeline
    u_egress            864         skid buffer 568, tx register 282
    u_chunk             536         free chunk map 256
-   u_mbist             383         failure records 273
+   u_mbist             386         failure records 273
    u_tap               330         MBIST_STATUS 290, not scanned
    u_regport           82          held address, write and read data 74
-   others              36          generated names 32, reset synchronizers 4
-   total               23,844
+   others              4           reset synchronizers 4
+   total               23,812
    ==================  ==========  =================================================
 
 Test
