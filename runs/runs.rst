@@ -368,3 +368,21 @@ measures them has run.
      - DRC 3 of 3, LVS 7 of 7
      - (as R14)
      - Run of record R14 and its sign-off S14
+   * - CI2
+     - .ci/run on a clean clone of abcf276, placement without the timing-driven pass
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - CI time (CI2, CI3)
+   * - CI3
+     - .ci/run on a clean clone of e5d2769, early run on 10 cores
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - CI time (CI2, CI3)
