@@ -684,17 +684,17 @@ of it at the start.
    ===============================  ==============  ===============================  =========
    figure                           first estimate  measured                         run
    ===============================  ==============  ===============================  =========
-   cells after synthesis            43,100          91,589                           R14
-   sequential cells                                 23,814                           R14
-   hold cells                       about 7,800     3,363                            R14
-   cells in the final netlist,      about 50,000    101,016                          R14
+   cells after synthesis            43,100          91,589                           R15
+   sequential cells                                 23,814                           R15
+   hold cells                       about 7,800     3,364                            R15
+   cells in the final netlist,      about 50,000    101,245                          R15
    without fill and taps
    cell area at the floorplan,      7,200 µm²       14,925 µm²                       P8
    scan cells counted
-   cell area in the final layout,                   16,816 µm²                       R14
+   cell area in the final layout,                   16,883 µm²                       R15
    taps counted
-   core                             284 × 142 µm    332.64 × 166.32 µm               R14
-   utilization                      54%             53.3% at the floorplan, 54%      P8, R14
+   core                             284 × 142 µm    332.64 × 166.32 µm               R15
+   utilization                      54%             53.3% at the floorplan, 54%      P8, R15
                                                     after placement, 57% final
    ===============================  ==============  ===============================  =========
 
@@ -805,8 +805,8 @@ queues four headers, four beats and 16 decisions, readout keeps five beats
 ahead of the realigner, and the scrubber keeps a creation tick for each of the
 64 contexts. These stores hold 10,949 flip-flops, 46% of the total. Every
 stored bit is a scan flip-flop of 0.36 µm² with its share of a read
-multiplexer, and the sequential cells take 8,685 µm², 52% of the cell area of
-the final layout (R14).
+multiplexer, and the sequential cells take 8,685 µm², 51% of the cell area of
+the final layout (R15).
 
 .. table:: Flip-flops by unit (final netlist of R15)
 
