@@ -8,25 +8,20 @@ terminated stream to the classifier on its east edge, and has its register
 port, TAP, clocks, resets and test controls on its south edge. The block is
 supplied only through its M9 straps, from bumps directly above it.
 
-The block is not signed off. The run of record is R14 with its sign-off
-S14 (FAIL), whose threshold-flavour ECO lost the wires of 535 nets. R14F is
-the same detailed route through the fixed ECO, with the same netlist and
-placement, and the sign-off's layout and timing groups alone passed on it
-(S14F: LVS, DRC, setup and hold in every mode and corner), with signal
-slew still over its limit on the scan enable tree. ``make handoff`` built
-and read back every view of R14F: the same outline and the same 662 pins
-and 970 arcs as R11. Figures marked S14, S14F, R14 or R14F come from those
-runs. Figures marked S11 or R11 come from the older layout R11 of the same
-outline and were not renewed for this document. The pin section of
-R14F's layout is the same as that of R12 and R13 (compared line for line);
-the pin tables below were taken from R11 and not compared with it.
+The block is not signed off. The run of record is R15 with its sign-off
+S15, in which every check of the layout passes in every mode and corner,
+and the sign-off's rtl check is open as a fault of the tool (see the
+README). ``make handoff`` built and read back every view of R15. Figures
+marked R15 come from its final database, and figures marked S15 from its
+sign-off. The pins of R15 are those of R14F, R13 and R12 (the pin sections
+of their DEF files compared line for line).
 
 Views
 =====
 
 ``make handoff`` writes the views of the final layout into build/handoff and
 reads them back in plain sta, stopping on an unmatched constraint or a port
-or arc missing from a view. On the R14F layout each view has 662 pins and
+or arc missing from a view. On the R15 layout each view has 662 pins and
 970 arcs.
 
 .. table:: Hand-off views
@@ -62,7 +57,7 @@ Placement
 Outline
 -------
 
-.. table:: Outline (R11)
+.. table:: Outline (R15)
 
    ===================  ===========================================================
    figure               value
@@ -89,7 +84,7 @@ the bits of a bus are not in bit order and are interleaved with the other
 ports of the window, so the position of each bit must be taken from the
 abstract. The north edge has no pins.
 
-.. table:: West edge, M4 at x = 0 (R11)
+.. table:: West edge, M4 at x = 0 (R15)
 
    ========  ===  ====  ==================
    port      dir  bits  y (µm)
@@ -102,7 +97,7 @@ abstract. The north edge has no pins.
    rx_bytes  in   5     82.956 to 83.340
    ========  ===  ====  ==================
 
-.. table:: East edge, M4 at x = 336.96 µm (R11)
+.. table:: East edge, M4 at x = 336.96 µm (R15)
 
    ========  ===  ====  ==================
    port      dir  bits  y (µm)
@@ -116,12 +111,12 @@ abstract. The north edge has no pins.
    tx_bytes  out  5     79.020 to 79.404
    ========  ===  ====  ==================
 
-.. table:: South edge, M5 at y = 0 (R11)
+.. table:: South edge, M5 at y = 0 (R15)
 
    ==========  ===  ====  ==========================================
    port        dir  bits  x (µm)
    ==========  ===  ====  ==========================================
-   reg_addr    in   12    bits 1:0 at 2.208 and 2.304, bits 11:2 from
+   reg_addr    in   12    bits 1:0 at 2.220 and 2.316, bits 11:2 from
                           111.360 to 112.236
    reg_ack     out  1     104.748
    reg_we      in   1     104.844
@@ -151,9 +146,10 @@ micrometres of the edge.
 Keep-outs
 ---------
 
-The abstract obstructs M1 to M9 over the die from y = 0 to 169.349 µm. A strip
-of 1.29 µm along the north edge is left open by the abstract, although no shape
-of the block lies in it. The chip should treat the whole outline as blocked on
+The abstract obstructs M1 to M7 over the die from y = 0 to 169.331 µm (R15),
+and gives the M8 and M9 straps of VDD and VSS as pins. A strip of 1.31 µm along
+the north edge is left open by the abstract, although no shape of the block
+lies in it. The chip should treat the whole outline as blocked on
 M1 to M9 and route nothing over the block. Pins are reached from outside the
 outline on their own layer.
 
@@ -162,17 +158,17 @@ cells. Supply uses the M1 and M2 rails, M5, M8 and M9. The Pad layer is not
 used. The layout defines no blockages, so the obstruction of the abstract is
 the only keep-out that the chip sees.
 
-.. table:: Signal wire length by layer (S11)
+.. table:: Signal wire length by layer (S15)
 
    =====  ==================
    layer  wire length (µm)
    =====  ==================
-   M2     153,762
-   M3     294,841
-   M4     211,683
-   M5     89,453
-   M6     169,546
-   M7     12,234
+   M2     156,136
+   M3     302,883
+   M4     217,325
+   M5     88,890
+   M6     166,574
+   M7     11,424
    =====  ==================
 
 Clocks and resets
@@ -181,31 +177,34 @@ Clocks and resets
 core_clk (909 ps), reg_clk (4.0 ns) and tck (20 ns) are asynchronous to each
 other. Each clock port drives BUFx24 buffers at its pin (two for reg_clk),
 which root the block's own trees. The insertion delays below run from the port
-to the register and macro clock pins. The least and most values are for the rising edge on the
-R11 layout with the func constraints and the BUFx4_ASAP7_75t_R driver that
-they assume, without on-chip variation derate. The mean is taken over the
-registers on port paths, and it is the reference of every port budget.
+to the register and macro clock pins. The least and most values are for the
+rising edge on the R15 layout with the func constraints and the
+BUFx4_ASAP7_75t_R driver that they assume, without on-chip variation derate,
+from an STA session of the final database and parasitics. The mean is taken
+over the registers on port paths, and it is the reference of every port
+budget.
 
 .. table:: Clock insertion delay (ps)
 
    ========  ======  ======================  =================  ======================
-   clock     corner  least (R11)             mean at the port   most (R11)
-                                             registers (S11)
+   clock     corner  least (R15)             mean at the port   most (R15)
+                                             registers (S15)
    ========  ======  ======================  =================  ======================
-   core_clk  SS      318.6                   408.6              481.8
-   core_clk  TT      239.5                   309.4              369.6
-   core_clk  FF      194.2                   252.9              305.3
-   reg_clk   SS      149.0                   156.9              164.2
-   reg_clk   TT      108.4                   114.0              121.5
-   reg_clk   FF      86.0                    90.5               98.3
-   tck       SS      208.8                   228.0              241.8
-   tck       TT      158.5                   170.9              181.1
-   tck       FF      130.6                   139.1              147.4
+   core_clk  SS      304.0                   393.3              469.0
+   core_clk  TT      228.5                   297.1              355.3
+   core_clk  FF      185.1                   242.3              296.3
+   reg_clk   SS      141.3                   157.6              173.3
+   reg_clk   TT      102.6                   114.3              127.7
+   reg_clk   FF      81.3                    90.8               103.2
+   tck       SS      209.2                   234.7              280.4
+   tck       TT      158.1                   177.5              212.5
+   tck       FF      129.3                   145.3              175.2
    ========  ======  ======================  =================  ======================
 
-The least core_clk delay is at the clock pin of the context macro, whose load
-comes from the typical-only view at every corner (an estimate). The most
-is at a flip-flop of the reassembly decision path.
+The least core_clk delay is at the clock pin of the macro u_buffer.u_bank0_lo,
+whose load comes from the typical-only view at every corner (an estimate). The
+most is at a flip-flop of the BIST compare registers of u_buffer at TT and FF
+and of the event counters of u_regs at SS.
 
 core_rst_n, reg_rst_n and trst_n are active low. core_rst_n and reg_rst_n pass
 through two-flop synchronizers in every mode, and trst_n resets
@@ -269,25 +268,29 @@ BUFx4_ASAP7_75t_R, and every output drives 4 fF.
 
    ============================  ========  ===================  ============  ============  ========
    ports                         clock     outside the block    setup slack,  hold slack,   mode
-                                           (max)                SS (S11)      FF (S11)
+                                           (max)                SS (R15)      FF (R15)
    ============================  ========  ===================  ============  ============  ========
-   rx_valid, rx_sop, rx_eop,     core_clk  360 ps               142.1 ps      20.0 ps       func
+   rx_valid, rx_sop, rx_eop,     core_clk  360 ps               141.8 ps      6.6 ps        func
    rx_bytes, rx_data
-   rx_ready                      core_clk  360 ps               248.1 ps      116.6 ps      func
-   tx_valid, tx_sop, tx_eop,     core_clk  410 ps               245.5 ps      46.0 ps       func
+   rx_ready                      core_clk  360 ps               259.4 ps      114.3 ps      func
+   tx_valid, tx_sop, tx_eop,     core_clk  410 ps               195.1 ps      37.6 ps       func
    tx_bytes, tx_data, tx_meta
-   tx_ready                      core_clk  410 ps               29.6 ps       27.8 ps       func
-   reg_rst_n, reg_req, reg_we,   reg_clk   2.0 ns               1,643.1 ps    22.3 ps       func
+   tx_ready                      core_clk  410 ps               28.4 ps       18.8 ps       func
+   reg_rst_n, reg_req, reg_we,   reg_clk   2.0 ns               1,642.5 ps    27.3 ps       func
    reg_addr, reg_wdata
-   reg_ack, reg_rdata            reg_clk   2.0 ns               1,826.7 ps    41.8 ps       func
-   core_rst_n                    core_clk  454.5 ps             173.4 ps      22.7 ps       func
-   core_rst_n                    core_clk  454.5 ps             -19.3 ps      22.7 ps       capture
-   test_mode, scan_en            core_clk  5.0 ns               4,112.1 ps    30.2 ps       shift
-   scan_in                       core_clk  5.0 ns               4,686.5 ps    8.9 ps        shift
-   scan_out                      core_clk  5.0 ns               4,675.1 ps    66.0 ps       shift
-   trst_n, tms, tdi              tck       10 ns                9,487.6 ps    6.3 ps        tap
-   tdo                           tck fall  10 ns                9,845.8 ps    47.5 ps       tap
+   reg_ack, reg_rdata            reg_clk   2.0 ns               1,832.6 ps    41.0 ps       func
+   core_rst_n                    core_clk  454.5 ps             99.7 ps       38.7 ps       func
+   core_rst_n                    core_clk  454.5 ps             98.5 ps       39.4 ps       capture
+   test_mode, scan_en            core_clk  5.0 ns               4,056.0 ps    24.4 ps       shift
+   scan_in                       core_clk  5.0 ns               4,703.6 ps    1.7 ps        shift
+   scan_out                      core_clk  5.0 ns               4,698.1 ps    63.7 ps       shift
+   trst_n, tms, tdi              tck       10 ns                9,390.1 ps    26.0 ps       tap
+   tdo                           tck fall  10 ns                9,796.7 ps    69.2 ps       tap
    ============================  ========  ===================  ============  ============  ========
+
+The margins come from an STA session of R15's final database and parasitics,
+one for each mode and corner, with the block's constraints read after the
+parasitics, as the sign-off reads them.
 
 With 27 ps of setup uncertainty, the block keeps 522 ps of the ingress cycle
 and 472 ps of the egress cycle. tx_ready is the tightest port, because it
@@ -297,14 +300,10 @@ tck period at the reset pin of the tdo register.
 
 The mean is a fair reference only while the port registers stand close to it.
 Sign-off requires each of them within 5% of the period of the mean (45.45 ps
-for core_clk). S11 met this in every mode but capture, where test_mode then
-bypassed the reset synchronizer. core_rst_n reached the synchronous reset of
-every core_clk register, 7 of 2,575 port registers lay 59.7 ps from the mean
-at SS, and the reset path missed its budget by 19.3 ps. The synchronizers now
-stay in the reset path in every mode (design review L1), so core_rst_n and
-reg_rst_n reach only the synchronizers' first stage. On layout R13 the
-largest distance from the mean is 31.7 ps at SS in every at-speed mode,
-capture included (timing groups of the sign-off alone, run S13T).
+for core_clk). The synchronizers stay in the reset path in every mode (design
+review L1), so core_rst_n and reg_rst_n reach only the synchronizers' first
+stage. In S15 the largest distance from the mean is 30.5 ps at SS for
+core_clk in every at-speed mode, capture included.
 
 Power
 =====
@@ -316,9 +315,10 @@ The block's grid has rails on M1 and M2 (0.018 µm at a 0.54 µm pitch), thin
 M5 straps that collect the rails under each M9 strap (0.12 µm at 8 µm), M5
 straps over the macros (0.12 µm at 2.16 µm), and 2.0 µm straps on M8 and M9 at
 a pitch of 8 µm for each net. VDD and VSS alternate every 4 µm on M8 and M9.
-M8 runs east to west and M9 north to south. Only the M9 straps are pins.
+M8 runs east to west and M9 north to south. In the abstract the M8 and M9
+straps are pins, and the top connects to those of M9.
 
-.. table:: Supply straps (R11)
+.. table:: Supply straps (R15)
 
    =====  =====  ======  ========  ===============================  =================
    layer  net    straps  width     centres (µm)                     extent (µm)
@@ -356,19 +356,20 @@ cell pins, so it belongs wholly to the block's own grid. The drop in the
 package, the bumps and anything above M9 is outside this figure and must be
 held by the chip.
 
-.. table:: Power and static drop (S11, estimates)
+.. table:: Power and static drop (S15, estimates)
 
    ==========================  ========  =====================  =====================
    workload                    power     VDD drop               VSS drop
    ==========================  ========  =====================  =====================
-   traffic at 1.1 GHz, TT      88.6 mW   1.88% (13.2 mV)        2.31% (16.2 mV)
-   scan shift at 100 MHz, TT   44.2 mW   0.82%                  1.10%
+   traffic at 1.1 GHz, TT      88.8 mW   1.87% (13.1 mV)        2.24% (15.7 mV)
+   scan shift at 100 MHz, TT   44.3 mW   0.82%                  1.10%
    ==========================  ========  =====================  =====================
 
-Of the 88.6 mW, 64.2 mW is in the macros and 1.7 mW is leakage. The average
+Of the 88.8 mW, 64.2 mW is in the macros and 1.7 mW is leakage. The average
 supply current of one instance on the traffic workload is 127 mA, an average
-of 11.5 mA for each VDD bump. The scan shift figures come from a run of the
-power and drop checks alone, made after S11 on the same layout.
+of 11.5 mA for each VDD bump. The scan shift figures come from the shift run
+of the same ``make signoff`` (power and drop checks alone, on the scan shift
+workload).
 
 Test
 ====
@@ -376,27 +377,27 @@ Test
 Scan
 ----
 
-Scan covers the 23,514 flip-flops of core_clk and reg_clk in eight chains,
-from scan_in[i] to scan_out[i]. Chains 3 and 7 hold 2,940 flip-flops and the
-others 2,939 (R11). Chain 3 runs core_clk, reg_clk and core_clk again, with the
+Scan covers the 23,482 flip-flops of core_clk and reg_clk in eight chains,
+from scan_in[i] to scan_out[i]. Chains 3 and 7 hold 2,936 flip-flops and the
+others 2,935 (R15). Chain 3 runs core_clk, reg_clk and core_clk again, with the
 lockup latches scan_lockup_3_0 and scan_lockup_3_1 where it changes clock. The
 330 flip-flops of the TAP are not scanned. The order, ends and inversion count
 of every chain are given in the Scan chains document, which is generated from
-the R11 layout.
+the R15 layout.
 
 A shift runs with test_mode and scan_en high, trst_n low, and core_clk and
 reg_clk driven from one tester clock with a common edge. The shift mode is
-timed at 10 ns (100 MHz), and a full load takes 2,940 cycles. A bit leaves
+timed at 10 ns (100 MHz), and a full load takes 2,936 cycles. A bit leaves
 scan_out after as many cycles as its chain has flip-flops, inverted when the
-chain's inversion count is odd (chains 0 to 2 and 4 to 6 in R11), because the
+chain's inversion count is odd (chains 0 to 2 and 4 to 6 in R15), because the
 scan flip-flops have only an inverted output. Hold is met in every mode in
-S11, with a worst slack of +3.8 ps.
+S15, with a worst slack of +0.78 ps at FF in shift mode.
 
 A capture runs with scan_en low and test_mode high. The capture mode times it
-at speed, but S11 misses setup in that mode by 58.1 ps at SS (230 endpoints),
-as in func mode. The project's own simulations of the final netlist (S11)
-shift 3,012 cycles through all eight chains, and capture with one cycle of the
-100 MHz tester clock and reg_clk held low. At-speed capture has therefore
+at speed, and S15 meets setup in that mode at every corner (+20.0 ps at
+SS). The project's own simulations of the final netlist (R15) shift 3,008
+cycles through all eight chains, and capture with one cycle of the 100 MHz
+tester clock and reg_clk held low. At-speed capture has therefore
 been timed but not simulated.
 
 Memory BIST
@@ -424,9 +425,9 @@ the BIST).
    ===========================================================  ======  ==========================
    march engine, from START in the core domain to DONE          23,045  Specification (Memory
                                                                         BIST)
-   through the TAP, Update-DR of START to the first Capture-DR  23,180  S11, bench on RTL
+   through the TAP, Update-DR of START to the first Capture-DR  23,180  S15, bench on RTL
    that reads DONE
-   the same on the final netlist                                23,114  S11, project's BIST
+   the same on the final netlist                                23,114  R15, project's BIST
                                                                         simulation
    limit                                                        30,000  Specification
    ===========================================================  ======  ==========================
@@ -434,7 +435,7 @@ the BIST).
 A run through the TAP takes about 21 µs at 1.1 GHz. Every instance answers
 IDCODE with 0x17E5_A0FB. tdo is driven low outside Shift-IR and Shift-DR,
 so the four TAPs must be chained or selected and never joined directly. The
-bist mode shows the same setup miss of -58.1 ps at SS as func mode (S11).
+bist mode meets setup and hold at every corner in S15.
 
 Estimates
 =========
@@ -445,7 +446,7 @@ derate each way. The figures below rest on that view and are estimates:
 * the power and static drop under Power, which also rest on the macro power
   that the Specification assumes,
 * every slack of a path to or from a macro pin, in every mode,
-* the least core_clk insertion delay, at the clock pin of the context macro.
+* the least core_clk insertion delay, at the clock pin of a buffer macro.
 
 No port path passes a macro, so the port budgets and their margins do not
 rest on that view.

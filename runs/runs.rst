@@ -386,3 +386,21 @@ measures them has run.
      - not run
      - not run
      - CI time (CI2, CI3)
+   * - R15
+     - R14's clock tree through global route with a second slew repair, detailed route, threshold-flavour ECO and final stage
+     - +20.0 after the ECO (flow's extraction; -21.3 routed)
+     - 0
+     - +0.8 at the fast corner (flow's extraction in the ECO)
+     - 0
+     - 0 router violations
+     - 31,430 (57%) with the macros
+     - Run of record R15 and its sign-off S15
+   * - S15
+     - sign-off of R15 in every mode, with --record; FAIL on a stale pending row alone, rtl open
+     - met in every mode and corner (+20.0)
+     - 0
+     - met in every mode and corner (+0.78 at FF)
+     - 0; routing 6 of 6 (0 opens, 0 shorts)
+     - DRC 3 of 3, LVS 7 of 7
+     - (as R15)
+     - Run of record R15 and its sign-off S15
