@@ -59,7 +59,7 @@ as the sign-off and has not been run on R15.
 | signal slew | 320 ps | met in every mode and corner: worst 271.7 ps at SS and 256.8 ps at TT (S14F: 1,769 pins over) | S15, e5d2769 |
 | routing, DRC, LVS | no overflow, no DRC, LVS clean | no overflow, 0 router violations; routing 6 of 6 (0 of 102,337 nets open, 0 shorts); DRC 3 of 3 and LVS 7 of 7 passed | S15, e5d2769 |
 | SLVT share | at most 35% of cells | 5.3% of 101,245 cells | R15 |
-| cells | sign-off ceiling 1.5 x 100,000 after synthesis | 91,589 after synthesis, 101,245 final | R15 |
+| cells | sign-off ceiling 1.5 x 100,000 after synthesis | 91,589 after synthesis (91,577 by the sign-off's count), 101,245 final | R15, S15 |
 | static IR drop | 3% per rail, worse of traffic and scan shift | traffic 1.87% VDD, 2.24% VSS at 88.8 mW; scan shift 0.82% VDD, 1.10% VSS at 44.3 mW (estimates) | S15, e5d2769 |
 | clock-domain crossings | every crossing listed and passed | 15 of 15 items | S15, e5d2769 |
 | scan | eight chains within two flip-flops | 8 chains of 2,935 and 2,936 flip-flops, two lockup latches; shift simulation passes | R15 own checks |
