@@ -73,3 +73,7 @@ with the bench of commit f3809a9. The placement that CI checks is no longer
 the placement of the layout flow, so a timing effect of placement (for
 example a fanout or slew repair that differs with the timing-driven pass)
 is seen only by ``make`` and ``make signoff``.
+
+A later run on a clean clone of dd7c52d, which changes only documents and
+the pending list, passed in 17.2 minutes (1,032 s) beside synthesis and
+placement of another clean clone and a sign-off run of the electrical group.
