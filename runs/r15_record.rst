@@ -111,8 +111,10 @@ limit, because nothing failed under it any more::
    fail pending/slew/*: nothing fails under the pending row tte:electrical:slew/*: remove the row
 
 The row stood in the pending list of the run's commit, written while slew
-still failed on R14F. It was removed after S15. Every other item of the
-group passed.
+still failed on R14F. It was removed after S15, and the electrical group
+alone on R15 with the new pending list (run S15E, commit dd7c52d,
+``signoff run signoff/tte.toml -j 8 --only electrical``) passed 31 of 31
+items in 2,247 s.
 
 .. list-table::
    :header-rows: 1
@@ -235,8 +237,9 @@ truncation, and the comment stays as it is under the RTL freeze.
 Not done
 --------
 
-The release run (``signoff run --release``) was not run on R15, and no run
-of the command has been made with the slew row removed. The hold margin at
+The release run (``signoff run --release``) was not run on R15, and no
+whole run of the command has been made with the slew row removed (only the
+electrical group, S15E). The hold margin at
 FF is +0.78 ps on a path inside u_frag. The final stage's own report gives
 hold -4.4 ps at the slow corner for the same layout; it reads the
 constraints before the parasitics and is not the sign-off's figure.

@@ -404,3 +404,12 @@ measures them has run.
      - DRC 3 of 3, LVS 7 of 7
      - (as R15)
      - Run of record R15 and its sign-off S15
+   * - S15E
+     - sign-off's electrical group alone on R15 with the slew row removed from the pending list
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - (as R15)
+     - Run of record R15 and its sign-off S15

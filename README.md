@@ -24,7 +24,8 @@ S15 gives SIGNOFF FAIL, and the one item that fails is a row of the
 pending list that nothing fails under any more: the signal slew row, which
 the sign-off asks to remove because slew now passes in every mode and
 corner. The row is removed after S15, so the pending list holds the rtl row
-alone. Every other check of the design passes, and the project's own
+alone, and the electrical group run alone on R15 with that list passes 31
+of 31 items (S15E). Every other check of the design passes, and the project's own
 checks pass on the final layout. The sign-off's rtl check is open: its
 failure is a fault of the tool and stands in `signoff/pending` (registers
 of equal function left unpaired even under one name; N1, N3, S15). Its
@@ -93,8 +94,9 @@ Open:
   function unpaired (tool row, tried again with signoff 1.6d in N3 and
   S15). The own check written to stand in (`make rtl-equiv`, N2) has no
   verdict.
-- Release 1.0: the release run on R15, and a sign-off run that gives
-  SIGNOFF OPEN with the slew row removed, are the next work.
+- Release 1.0: a whole sign-off run with the slew row removed, which
+  should give SIGNOFF OPEN, and the release run on its layout are the next
+  work.
 - Hold is met by a small margin: +0.78 ps at FF on one path of u_frag.
 - The stage's report of the threshold-flavour ECO times port paths against
   budgets read before the parasitics (E14 record).
