@@ -88,14 +88,15 @@ FINAL_CHECKS = XCHECK_NETLIST=$(FINAL_NETLIST) XCHECK_DIR=build/xcheck-final \
   SCAN_DB=$(FINAL_ODB) SCAN_NETLIST=$(FINAL_NETLIST) SCAN_DIR=build/scan-final \
   BIST_NETLIST=$(FINAL_NETLIST) BIST_DIR=build/bist-final CAPTURE_DIR=build/capture-final
 
-# the project's own checks on the final layout, each with its failing case
+# the project's own checks on the final layout, each with its failing case,
+# and the equivalence of the synthesized netlist with the RTL
 # The simulations are independent and run side by side, OWN_JOBS at a time.
 OWN_JOBS ?= 6
 own-checks: final
 	@$(STAGE_ENV) CHECK_DB=$(FINAL_ODB) $(OPENROAD) -exit -no_splash $(FLOW_ROOT)/scripts/check_placement.tcl
 	scripts/slvt_share $(FINAL_NETLIST)
 	$(MAKE) -j$(OWN_JOBS) $(FINAL_CHECKS) scan-chains xcheck xcheck-bad scan-check scan-check-bad scan scan-bad \
-	  capture capture-bad bist-netlist bist-netlist-bad
+	  capture capture-bad bist-netlist bist-netlist-bad rtl-equiv rtl-equiv-bad
 
 # The own checks, the sign-off and the shift workload's power and IR run are
 # independent once the final layout stands, so they run side by side, and

@@ -1,19 +1,20 @@
-# logic equivalence of the synthesized netlist against the RTL
+# logic equivalence of the synthesized netlist against the RTL (scripts/rtl_equiv)
 RTL_EQUIV_NETLIST ?= $(FLOW_BUILD_DIR)/1_synth.v
 RTL_EQUIV_DIR ?= build/rtl-equiv
-RTL_EQUIV_JOBS ?= 3
 
 .PHONY: rtl-equiv rtl-equiv-bad
 
-rtl-equiv:
-	mkdir -p $(RTL_EQUIV_DIR)
-	scripts/rtl_equiv --netlist $(RTL_EQUIV_NETLIST) --out $(RTL_EQUIV_DIR)/good --jobs $(RTL_EQUIV_JOBS) | tee $(RTL_EQUIV_DIR)/rtl_equiv.log
+rtl-equiv: $(RTL_EQUIV_NETLIST)
+	mkdir -p $(RTL_EQUIV_DIR)/good
+	scripts/rtl_equiv --netlist $(RTL_EQUIV_NETLIST) --out $(RTL_EQUIV_DIR)/good | tee $(RTL_EQUIV_DIR)/rtl_equiv.log
 	grep -q '^RTL-EQUIV PASS' $(RTL_EQUIV_DIR)/rtl_equiv.log
 
-# the same check must fail on a copy of the netlist with one XOR gate turned into XNOR
-rtl-equiv-bad:
+# the same check must fail on a copy of the netlist with one XOR gate turned
+# into XNOR, and fail by the proof, at outputs that the gate reaches
+rtl-equiv-bad: $(RTL_EQUIV_NETLIST)
 	mkdir -p $(RTL_EQUIV_DIR)/bad
 	sed -f tests/cases/rtl_equiv_bad.sed $(RTL_EQUIV_NETLIST) > $(RTL_EQUIV_DIR)/bad/1_synth_bad.v
 	! cmp -s $(RTL_EQUIV_NETLIST) $(RTL_EQUIV_DIR)/bad/1_synth_bad.v
-	-scripts/rtl_equiv --netlist $(RTL_EQUIV_DIR)/bad/1_synth_bad.v --out $(RTL_EQUIV_DIR)/bad --jobs $(RTL_EQUIV_JOBS) | tee $(RTL_EQUIV_DIR)/rtl_equiv_bad.log
-	grep -q '^RTL-EQUIV FAIL' $(RTL_EQUIV_DIR)/rtl_equiv_bad.log
+	-scripts/rtl_equiv --netlist $(RTL_EQUIV_DIR)/bad/1_synth_bad.v --out $(RTL_EQUIV_DIR)/bad | tee $(RTL_EQUIV_DIR)/rtl_equiv_bad.log
+	grep -q '^failing output ' $(RTL_EQUIV_DIR)/rtl_equiv_bad.log
+	grep -q '^RTL-EQUIV FAIL [0-9]* compared outputs differ' $(RTL_EQUIV_DIR)/rtl_equiv_bad.log

@@ -413,3 +413,12 @@ measures them has run.
      - not run
      - (as R15)
      - Run of record R15 and its sign-off S15
+   * - N4
+     - own RTL equivalence check with ABC on R16's synthesized netlist, and its failing case
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - Own RTL equivalence check with ABC (N4)
