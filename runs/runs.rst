@@ -422,3 +422,12 @@ measures them has run.
      - not run
      - not run
      - Own RTL equivalence check with ABC (N4)
+   * - REL15
+     - signoff run --release on R15 with the rtl row alone pending, stopped after 66 minutes for memory; rtl failed, 21 checks passed, no verdict
+     - met in every mode and corner (slack 102 of 102)
+     - 0
+     - met in every mode and corner
+     - 0 (routing not reached)
+     - DRC 3 of 3, LVS 7 of 7
+     - (as R15)
+     - Release run on R15 (REL15)
