@@ -8,13 +8,15 @@ terminated stream to the classifier on its east edge, and has its register
 port, TAP, clocks, resets and test controls on its south edge. The block is
 supplied only through its M9 straps, from bumps directly above it.
 
-The block is not signed off. The run of record is R15 with its sign-off
-S15, in which every check of the layout passes in every mode and corner,
-and the sign-off's rtl check is open as a fault of the tool (see the
-README). ``make handoff`` built and read back every view of R15. Figures
-marked R15 come from its final database, and figures marked S15 from its
-sign-off. The pins of R15 are those of R14F, R13 and R12 (the pin sections
-of their DEF files compared line for line).
+The block is released as 1.0 but not signed off. Release 1.0 is run R16
+with its sign-off S16, in which every check passes except the sign-off's
+rtl check, which is open as a fault of the tool (see the README). R16 is
+the same layout as R15: the final netlists are equal byte for byte and the
+DEF files equal apart from their headers. ``make handoff`` built and read
+back every view of R15. Figures marked R15 come from R15's final database,
+and figures marked S15 from its sign-off. The pins of R15 are those of
+R14F, R13 and R12 (the pin sections of their DEF files compared line for
+line).
 
 Views
 =====

@@ -431,3 +431,21 @@ measures them has run.
      - DRC 3 of 3, LVS 7 of 7
      - (as R15)
      - Release run on R15 (REL15)
+   * - R16
+     - synthesis to GDS in one make signoff on a clean clone of caf674c with an empty build folder; the same layout as R15
+     - +20.0 after the ECO (flow's extraction; -21.3 routed)
+     - 0
+     - +0.8 at the fast corner (flow's extraction in the ECO)
+     - 0
+     - 0 router violations
+     - 31,430 (57%) with the macros
+     - Run of record R16 and its sign-off S16
+   * - S16
+     - sign-off of R16 in every mode, with --record; SIGNOFF OPEN, rtl open on the tool row alone
+     - met in every mode and corner (+20.0)
+     - 0
+     - met in every mode and corner (+0.78 at FF)
+     - 0; routing 6 of 6 (0 opens, 0 shorts)
+     - DRC 3 of 3, LVS 7 of 7
+     - (as R16)
+     - Run of record R16 and its sign-off S16
