@@ -39,7 +39,8 @@ ci-function: lint
 ci-layout:
 	$(MAKE) $(CI_FLOW) place
 	$(MAKE) --jobs=4 --output-sync=target $(CI_FLOW) SIGNOFF_JOBS=10 \
-	  early xcheck xcheck-bad check-placement check-placement-bad scan-check scan-check-bad
+	  early xcheck xcheck-bad check-placement check-placement-bad scan-check scan-check-bad \
+	  register-audit register-audit-bad
 
 lint:
 	verilator --lint-only -Wall -Wno-fatal --top-module tte $(RTL_FILES) tb/models/*.sv
@@ -89,14 +90,14 @@ FINAL_CHECKS = XCHECK_NETLIST=$(FINAL_NETLIST) XCHECK_DIR=build/xcheck-final \
   BIST_NETLIST=$(FINAL_NETLIST) BIST_DIR=build/bist-final CAPTURE_DIR=build/capture-final
 
 # the project's own checks on the final layout, each with its failing case,
-# and the equivalence of the synthesized netlist with the RTL
+# the equivalence of the synthesized netlist with the RTL, and the register audit
 # The simulations are independent and run side by side, OWN_JOBS at a time.
 OWN_JOBS ?= 6
 own-checks: final
 	@$(STAGE_ENV) CHECK_DB=$(FINAL_ODB) $(OPENROAD) -exit -no_splash $(FLOW_ROOT)/scripts/check_placement.tcl
 	scripts/slvt_share $(FINAL_NETLIST)
 	$(MAKE) -j$(OWN_JOBS) $(FINAL_CHECKS) scan-chains xcheck xcheck-bad scan-check scan-check-bad scan scan-bad \
-	  capture capture-bad bist-netlist bist-netlist-bad rtl-equiv rtl-equiv-bad
+	  capture capture-bad bist-netlist bist-netlist-bad rtl-equiv rtl-equiv-bad register-audit register-audit-bad
 
 # The own checks, the sign-off and the shift workload's power and IR run are
 # independent once the final layout stands, so they run side by side, and

@@ -24,4 +24,5 @@ export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 export SYNTH_HIERARCHICAL = 0
 export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/synth.tcl
+export KEPT_REGISTERS = $(PROJECT_DIR)/flow/kept_registers.txt
 export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R

@@ -18,3 +18,24 @@ rtl-equiv-bad: $(RTL_EQUIV_NETLIST)
 	-scripts/rtl_equiv --netlist $(RTL_EQUIV_DIR)/bad/1_synth_bad.v --out $(RTL_EQUIV_DIR)/bad | tee $(RTL_EQUIV_DIR)/rtl_equiv_bad.log
 	grep -q '^failing output ' $(RTL_EQUIV_DIR)/rtl_equiv_bad.log
 	grep -q '^RTL-EQUIV FAIL [0-9]* compared outputs differ' $(RTL_EQUIV_DIR)/rtl_equiv_bad.log
+
+# every RTL register bit that something reads has a flip-flop of its own name
+# in the synthesized netlist (scripts/register_audit)
+REGISTER_AUDIT_DIR ?= build/register-audit
+
+.PHONY: register-audit register-audit-bad
+
+register-audit: $(RTL_EQUIV_NETLIST)
+	mkdir -p $(REGISTER_AUDIT_DIR)
+	scripts/register_audit --netlist $(RTL_EQUIV_NETLIST) --out $(REGISTER_AUDIT_DIR)/good | tee $(REGISTER_AUDIT_DIR)/register_audit.log
+	grep -q '^REGISTER-AUDIT PASS' $(REGISTER_AUDIT_DIR)/register_audit.log
+
+# the same check must fail on a copy of the netlist with one flip-flop renamed,
+# and name that register
+register-audit-bad: $(RTL_EQUIV_NETLIST)
+	mkdir -p $(REGISTER_AUDIT_DIR)/bad
+	sed -f tests/cases/register_audit_bad.sed $(RTL_EQUIV_NETLIST) > $(REGISTER_AUDIT_DIR)/bad/1_synth_bad.v
+	! cmp -s $(RTL_EQUIV_NETLIST) $(REGISTER_AUDIT_DIR)/bad/1_synth_bad.v
+	-scripts/register_audit --netlist $(REGISTER_AUDIT_DIR)/bad/1_synth_bad.v --out $(REGISTER_AUDIT_DIR)/bad | tee $(REGISTER_AUDIT_DIR)/register_audit_bad.log
+	grep -q '^missing u_egress.tx_valid$$' $(REGISTER_AUDIT_DIR)/register_audit_bad.log
+	grep -q '^REGISTER-AUDIT FAIL 1 of [0-9]* register bits without a flip-flop' $(REGISTER_AUDIT_DIR)/register_audit_bad.log

@@ -38,7 +38,8 @@ ORFS_MAKE = env -u MAKEFLAGS -u MAKELEVEL make --no-print-directory -C $(ORFS_HO
 # stage inputs
 # A stage reruns only when the hash of its inputs changes, so a touched but
 # unchanged file costs nothing.
-SYNTH_INPUTS = $(wildcard $(RTL_DIR)/*.sv) $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/synth.tcl
+SYNTH_INPUTS = $(wildcard $(RTL_DIR)/*.sv) $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/synth.tcl \
+  $(FLOW_ROOT)/flow/kept_registers.txt
 FLOORPLAN_INPUTS = $(FLOW_BUILD_DIR)/1_synth.v $(FLOW_ROOT)/flow/scripts/floorplan.tcl $(FLOW_ROOT)/flow/scripts/libraries.tcl
 PDN_INPUTS = $(FLOW_BUILD_DIR)/2_floorplan.odb $(FLOW_ROOT)/flow/scripts/pdn.tcl $(FLOW_ROOT)/flow/scripts/libraries.tcl
 PLACE_INPUTS = $(FLOW_BUILD_DIR)/2_pdn.odb $(FLOW_ROOT)/flow/scripts/place.tcl $(FLOW_ROOT)/flow/scripts/scan.tcl $(PLACE_SCRIPT) \

@@ -1,15 +1,35 @@
 source $::env(SCRIPTS_DIR)/synth_preamble.tcl
+
+# the registers that synthesis keeps as the RTL writes them
+proc kept_registers {} {
+  set cells {}
+  set file [open $::env(KEPT_REGISTERS)]
+  foreach line [split [read $file] "\n"] {
+    set line [string trim $line]
+    if {$line ne "" && ![string match "#*" $line]} {
+      lappend cells $line
+    }
+  }
+  close $file
+  if {[llength $cells] == 0} {
+    error "no register patterns in $::env(KEPT_REGISTERS)"
+  }
+  return $cells
+}
+
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
-# BIST expected values stay in every wrapper
-# All wrappers load these registers from the same BIST bus. Merged into one
-# set, they drive the compare logic of every macro across the macro row. The
-# cells are marked by name once flattened, because that is where the mark
-# holds through synthesis.
+# registers kept as written
+# The list says which and why. The cells are marked by name once flattened,
+# because that is where the mark holds through synthesis. A pattern that
+# matches no cell stops synthesis.
 yosys proc
 flatten
-setattr -set keep 1 c:*check_bit_expected_q c:*check_byte_pattern_q
+foreach pattern [kept_registers] {
+  select -assert-min 1 $pattern
+  setattr -set keep 1 $pattern
+}
 
 # register arrays
 # The arrays become flip-flops before synthesis, one per RTL register bit.

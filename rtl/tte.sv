@@ -46,12 +46,14 @@ module tte #(
 );
 
   // unit interconnect
+  // Strip lengths and payload starts carry bits 2 and up, and the metadata
+  // tx_meta's bits 20:0 (19:0 from the lookup); the units that make them say why.
   logic [6:0] active_contexts;
   logic advance;
   logic [4:0] al_bytes;
   logic [255:0] al_data;
   logic al_eop;
-  logic [23:0] al_meta;
+  logic [20:0] al_meta;
   logic al_sop;
   logic al_valid;
   logic [17:0] bist_bus;
@@ -113,7 +115,7 @@ module tte #(
   logic [255:0] dl_data;
   logic dl_eop;
   logic [4:0] dl_lo;
-  logic [23:0] dl_meta;
+  logic [20:0] dl_meta;
   logic dl_sop;
   logic dl_take;
   logic dl_valid;
@@ -139,14 +141,14 @@ module tte #(
   logic fb_sop;
   logic fb_valid;
   logic [8:0] fh_entry;
-  logic [7:0] fh_first_strip;
+  logic [7:2] fh_first_strip;
   logic fh_hit;
   logic [15:0] fh_ip_id;
   logic [2:0] fh_local_idx;
   logic fh_mf;
   logic [12:0] fh_offset;
   logic [15:0] fh_payload_len;
-  logic [6:0] fh_payload_start;
+  logic [6:2] fh_payload_start;
   logic [31:0] fh_src_ip;
   logic [5:0] fh_tag;
   logic [1:0] fh_ttype;
@@ -183,7 +185,7 @@ module tte #(
   logic mbist_pass;
   logic [287:0] mbist_records;
   logic mbist_start;
-  logic [7:0] pr_first_strip;
+  logic [7:2] pr_first_strip;
   logic [15:0] pr_ip_id;
   logic [55:0] pr_key;
   logic [2:0] pr_local_idx;
@@ -191,12 +193,12 @@ module tte #(
   logic pr_mf;
   logic [12:0] pr_offset;
   logic [15:0] pr_payload_len;
-  logic [6:0] pr_payload_start;
+  logic [6:2] pr_payload_start;
   logic pr_reasm;
   logic [4:0] pr_sop_ptr;
   logic [31:0] pr_src_ip;
   logic [2:0] pr_status;
-  logic [7:0] pr_strip;
+  logic [7:2] pr_strip;
   logic [1:0] pr_ttype;
   logic pr_valid;
   logic reg_reset;
@@ -205,8 +207,8 @@ module tte #(
   logic [255:0] release_word;
   logic release_word_valid;
   logic res_frag;
-  logic [4:0] res_lo;
-  logic [23:0] res_meta;
+  logic [4:1] res_lo;
+  logic [19:0] res_meta;
   logic [4:0] res_start_ptr;
   logic res_valid;
   logic ro_abort_event;
@@ -225,7 +227,7 @@ module tte #(
   logic [7:0] ro_link_row;
   logic ro_link_valid;
   logic [4:0] ro_lo;
-  logic [23:0] ro_meta;
+  logic [20:0] ro_meta;
   logic ro_ready;
   logic [7:0] ro_release_chunk;
   logic ro_release_en;

@@ -164,15 +164,16 @@ module tte_chunk (
       chunk_first       <= 8'd0;
       chunk_last        <= 8'd255;
       chunk_first_valid <= 1'b0;
-      chunk_last_valid  <= 1'b0;
     end else begin
       free_map          <= free_map_next;
       chunk_first       <= lowest_index(free_map_next);
       chunk_last        <= ~lowest_index(reversed(free_map_next));
       chunk_first_valid <= |free_map_next;
-      chunk_last_valid  <= |free_map_next;
     end
   end
+
+  // the lowest and the highest free chunk exist together
+  assign chunk_last_valid = chunk_first_valid;
 
   // unreserved count
   logic [8:0] count_up;

@@ -10,7 +10,7 @@ module tte_egress
   input  logic         al_eop,
   input  logic [4:0]   al_bytes,
   input  logic [255:0] al_data,
-  input  logic [23:0]  al_meta,
+  input  logic [20:0]  al_meta,
   output logic         advance,
 
   // egress port
@@ -30,7 +30,7 @@ module tte_egress
   output logic         ev_frag_pass
 );
 
-  localparam int BEAT_BITS = 1 + 1 + 5 + 256 + 24;
+  localparam int BEAT_BITS = 1 + 1 + 5 + 256 + 21;
 
   // skid buffer
   logic [BEAT_BITS-1:0] skid [2];
@@ -92,25 +92,30 @@ module tte_egress
   end
 
   // port register
+  // tx_meta's reserved bits 23:21 are 0 and are not stored
+  logic [20:0] tx_result;
+
+  assign tx_meta = {3'd0, tx_result};
+
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
-      tx_valid <= 1'b0;
-      tx_sop   <= 1'b0;
-      tx_eop   <= 1'b0;
-      tx_bytes <= 5'd0;
-      tx_meta  <= 24'd0;
+      tx_valid  <= 1'b0;
+      tx_sop    <= 1'b0;
+      tx_eop    <= 1'b0;
+      tx_bytes  <= 5'd0;
+      tx_result <= 21'd0;
     end else if (load) begin
-      tx_valid <= next_valid;
-      tx_sop   <= next_valid && next_beat[BEAT_BITS-1];
-      tx_eop   <= next_valid && next_beat[BEAT_BITS-2];
-      tx_bytes <= next_valid ? next_beat[BEAT_BITS-3 -: 5] : 5'd0;
-      tx_meta  <= next_valid && next_beat[BEAT_BITS-1] ? next_beat[23:0] : 24'd0;
+      tx_valid  <= next_valid;
+      tx_sop    <= next_valid && next_beat[BEAT_BITS-1];
+      tx_eop    <= next_valid && next_beat[BEAT_BITS-2];
+      tx_bytes  <= next_valid ? next_beat[BEAT_BITS-3 -: 5] : 5'd0;
+      tx_result <= next_valid && next_beat[BEAT_BITS-1] ? next_beat[20:0] : 21'd0;
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (load) begin
-      tx_data <= next_beat[24 +: 256];
+      tx_data <= next_beat[21 +: 256];
     end
   end
 

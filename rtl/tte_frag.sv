@@ -13,13 +13,13 @@ module tte_frag #(
   input  logic [2:0]   fh_local_idx,
   input  logic [12:0]  fh_offset,
   input  logic         fh_mf,
-  input  logic [6:0]   fh_payload_start,
+  input  logic [6:2]   fh_payload_start,
   input  logic [15:0]  fh_payload_len,
   input  logic         fh_hit,
   input  logic [8:0]   fh_entry,
   input  logic [1:0]   fh_ttype,
   input  logic [5:0]   fh_tag,
-  input  logic [7:0]   fh_first_strip,
+  input  logic [7:2]   fh_first_strip,
 
   input  logic         fb_valid,
   input  logic         fb_sop,
@@ -133,6 +133,27 @@ module tte_frag #(
     logic [50:0]            key;
   } context_t;
 
+  // The descriptor that the first beat of a fragment carries in the buffer, as
+  // its registers hold it. The payload start and the strip end in 2'b10, so the
+  // first strip (their difference) ends in 2'b00, and those bits are not held;
+  // descriptor_word gives the 40 bits that the buffer stores.
+  typedef struct packed {
+    logic        mf;
+    logic [5:0]  tag;
+    logic [1:0]  ttype;
+    logic [7:2]  first_strip;
+    logic [15:0] payload_len;
+    logic [6:2]  payload_start;
+  } descriptor_t;
+
+  function automatic logic [39:0] descriptor_word(input descriptor_t descriptor);
+    descriptor_word = {descriptor.mf, descriptor.tag, descriptor.ttype, descriptor.first_strip, 2'b00,
+                       descriptor.payload_len, descriptor.payload_start, 2'b10};
+  endfunction
+
+  // The tail byte count's bit 0 is bit 0 of the payload length, since the
+  // payload start is even, and only bits 4:1 are held; the more-fragments flag
+  // is the descriptor's.
   typedef struct packed {
     logic [50:0] key;
     logic [5:0]  slot;
@@ -140,17 +161,16 @@ module tte_frag #(
     logic [13:0] end_unit;
     logic [12:0] offset_before;
     logic [13:0] end_after;
-    logic        more;
     logic        badlen;
     logic        oversize;
     logic        fits_open;
     logic        ends_open;
     logic [9:0]  chunks;
     logic [11:0] beats;
-    logic [4:0]  tail_bytes;
+    logic [4:1]  tail_bytes;
     logic        hit;
     logic [8:0]  entry;
-    logic [39:0] descriptor;
+    descriptor_t descriptor;
   } header_t;
 
   typedef struct packed {
@@ -164,8 +184,8 @@ module tte_frag #(
     logic [7:0]  head;
     logic [7:0]  tail;
     logic [8:0]  chunks;
-    logic [4:0]  tail_bytes;
-    logic [39:0] descriptor;
+    logic [4:1]  tail_bytes;
+    descriptor_t descriptor;
     logic [7:0]  done_head;
     logic [7:0]  done_last;
     logic        done_hit;
@@ -180,7 +200,7 @@ module tte_frag #(
   logic        first_piece;
 
   always_comb begin
-    frame_bytes    = 17'(fh_payload_start) + 17'(fh_payload_len);
+    frame_bytes    = 17'({fh_payload_start, 2'b10}) + 17'(fh_payload_len);
     units          = 14'((17'(fh_payload_len) + 17'd7) >> 3);
     datagram_bytes = {1'b0, fh_offset, 3'd0} + 17'(fh_payload_len);
     first_piece    = fh_offset == 13'd0;
@@ -193,31 +213,32 @@ module tte_frag #(
     header_in.end_unit      = 14'(fh_offset) + units - 14'd1;
     header_in.offset_before = fh_offset - 13'd1;
     header_in.end_after     = 14'(fh_offset) + units;
-    header_in.more          = fh_mf;
     header_in.badlen        = fh_payload_len == 16'd0 || (fh_mf && fh_payload_len[2:0] != 3'd0);
     header_in.oversize      = datagram_bytes > 17'(cfg_max_dgram);
     header_in.fits_open     = header_in.end_unit <= 14'(OPEN_END);
     header_in.ends_open     = header_in.end_unit == 14'(OPEN_END);
     header_in.chunks        = 10'((frame_bytes + 17'd127) >> 7);
     header_in.beats         = 12'((frame_bytes + 17'd31) >> 5);
-    header_in.tail_bytes    = frame_bytes[4:0];
+    header_in.tail_bytes    = frame_bytes[4:1];
     header_in.hit           = fh_hit;
     header_in.entry         = fh_entry;
     header_in.descriptor    = {fh_mf,
                                first_piece ? fh_tag : 6'd0,
                                first_piece ? fh_ttype : 2'd0,
-                               first_piece ? fh_first_strip : 8'd0,
+                               first_piece ? fh_first_strip : 6'd0,
                                fh_payload_len,
                                fh_payload_start};
   end
 
   // header queue
-  // Headers of two-beat frames come at most every other cycle and never fill the
-  // queue. Only frames of one beat come faster, and their headers always have a
-  // bad length. Such a header is dropped at the queue whenever a waiting entry
-  // that is not being issued can count the drop, so that the writer skips its
-  // beats in order, and a burst of them cannot fill the queue ahead of a good
-  // fragment. A header that still finds the queue full is dropped the same way.
+  // Headers of frames of two beats or more come at most every other cycle and
+  // never fill the queue. Only frames of one beat come faster. Most of their
+  // headers have a bad length; one of good length belongs to a frame cut short
+  // of that length, which the writer ends as a truncation. A header of bad
+  // length is dropped at the queue whenever a waiting entry that is not being
+  // issued can count the drop, so that the writer skips its beats in order, and
+  // a burst of them cannot fill the queue ahead of a good fragment. A header
+  // that still finds the queue full is dropped the same way.
   header_t    header_mem  [HEADER_DEPTH];
   logic [4:0] header_skip [HEADER_DEPTH];
   logic [1:0] header_read;
@@ -548,7 +569,7 @@ module tte_frag #(
     end
 
     left_part   = (fits & ~at_first) != 4'd0;
-    right_part  = r2_header.more && (fits & ~at_last) != 4'd0;
+    right_part  = r2_header.descriptor.mf && (fits & ~at_last) != 4'd0;
     closed_hole = (fits & ~open_end) != 4'd0;
     new_count   = hole_count - 3'd1 + 3'(left_part) + 3'(right_part);
     fifth_hole  = hole_count == 3'd4 && left_part && right_part;
@@ -557,7 +578,7 @@ module tte_frag #(
     drop_collision = !drop_badlen && ((existing && !same_key) || (!existing && r2_slot_busy));
     drop_overlap   = !drop_badlen && !drop_collision && fits == 4'd0;
     abort          = !drop_badlen && !drop_collision && !drop_overlap
-                     && ((!r2_header.more && closed_hole)
+                     && ((!r2_header.descriptor.mf && closed_hole)
                          || r2_header.oversize
                          || fifth_hole
                          || r2_short);
@@ -623,7 +644,7 @@ module tte_frag #(
       new_word.hit   = r2_header.hit;
       new_word.entry = r2_header.entry;
     end
-    if (!r2_header.more || r2_header.end_unit == 14'(OPEN_END)) begin
+    if (!r2_header.descriptor.mf || r2_header.end_unit == 14'(OPEN_END)) begin
       new_word.last_tail = tail_chunk;
     end
   end
@@ -668,7 +689,6 @@ module tte_frag #(
   logic      w_return_tail;
   logic [7:0] w_head;
   logic [7:0] w_tail;
-  logic      w_reserve;
   logic [8:0] w_chunks;
   logic      w_left;
   logic [7:0] w_left_row;
@@ -689,7 +709,6 @@ module tte_frag #(
       w_kill           <= 1'b0;
       w_return_head    <= 1'b0;
       w_return_tail    <= 1'b0;
-      w_reserve        <= 1'b0;
       w_left           <= 1'b0;
       w_right          <= 1'b0;
       w_ev_rx          <= 1'b0;
@@ -706,9 +725,8 @@ module tte_frag #(
       w_kill           <= kill;
       w_return_head    <= chunk_take_head && !accept;
       w_return_tail    <= chunk_take_tail && !accept;
-      w_reserve        <= accept;
       w_left           <= accept && !left_part && hole.first != 13'd0;
-      w_right          <= accept && r2_header.more && !right_part && hole.last != OPEN_END;
+      w_right          <= accept && r2_header.descriptor.mf && !right_part && hole.last != OPEN_END;
       w_ev_rx          <= accept;
       w_ev_overlap     <= is_frag && drop_overlap;
       w_ev_badlen      <= is_frag && drop_badlen;
@@ -734,11 +752,13 @@ module tte_frag #(
 
   end
 
+  // an accepted fragment both reserves its chunks and counts as received, so
+  // one register gives both
   assign chunk_return_head_en = w_return_head;
   assign chunk_return_head    = w_head;
   assign chunk_return_tail_en = w_return_tail;
   assign chunk_return_tail    = w_tail;
-  assign chunk_reserve_en     = w_reserve;
+  assign chunk_reserve_en     = w_ev_rx;
   assign chunk_reserve_count  = w_chunks;
   assign link_left_en         = w_left;
   assign link_left_row        = w_left_row;
@@ -878,6 +898,7 @@ module tte_frag #(
   logic       packet_last;
   logic [5:0] eop_bytes;
   logic [5:0] needed_bytes;
+  logic [4:0] tail_bytes;
   logic       short_frame;
   logic       write_beat;
   logic       finish_beat;
@@ -894,7 +915,8 @@ module tte_frag #(
   assign last_beat    = beats_left == 11'd1;
   assign packet_last  = skipping ? current.skip == 5'd1 : current.skip == 5'd0;
   assign eop_bytes    = beat_bytes == 5'd0 ? 6'd32 : 6'(beat_bytes);
-  assign needed_bytes = current.tail_bytes == 5'd0 ? 6'd32 : 6'(current.tail_bytes);
+  assign tail_bytes   = {current.tail_bytes, current.descriptor.payload_len[0]};
+  assign needed_bytes = tail_bytes == 5'd0 ? 6'd32 : 6'(tail_bytes);
   assign short_frame  = beat_eop && in_range && (!last_beat || eop_bytes < needed_bytes);
   assign write_beat   = in_range && !short_frame;
   assign finish_beat  = in_range && (last_beat || short_frame);
@@ -924,7 +946,7 @@ module tte_frag #(
     if (beat_fire) begin
       buf_write_chunk <= chunk_now;
       buf_write_beat  <= chunk_beat;
-      buf_write_data  <= active ? beat_data : {beat_data[255:48], 8'd0, current.descriptor};
+      buf_write_data  <= active ? beat_data : {beat_data[255:48], 8'd0, descriptor_word(current.descriptor)};
     end
   end
 

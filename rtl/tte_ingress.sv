@@ -21,20 +21,22 @@ module tte_ingress (
   output logic [4:0]   rxq_ptr,
 
   // decisions from the lookup, one for each packet in order
+  // res_lo is even and res_meta is tx_meta's bits 19:0 (the lookup says why)
   input  logic         res_valid,
   input  logic         res_frag,
   input  logic [4:0]   res_start_ptr,
-  input  logic [4:0]   res_lo,
-  input  logic [23:0]  res_meta,
+  input  logic [4:1]   res_lo,
+  input  logic [19:0]  res_meta,
 
   // delay line head to the realigner
+  // dl_meta is tx_meta's bits 20:0; the reserved bits above are 0
   output logic         dl_valid,
   output logic         dl_sop,
   output logic         dl_eop,
   output logic [4:0]   dl_lo,
   output logic [5:0]   dl_count,
   output logic [255:0] dl_data,
-  output logic [23:0]  dl_meta,
+  output logic [20:0]  dl_meta,
   input  logic         dl_take,
 
   // fragment beats to the reassembly intake
@@ -113,15 +115,15 @@ module tte_ingress (
   // decision queue
   logic        decision_frag  [DEPTH];
   logic [4:0]  decision_start [DEPTH];
-  logic [4:0]  decision_lo    [DEPTH];
-  logic [23:0] decision_meta  [DEPTH];
+  logic [4:1]  decision_lo    [DEPTH];
+  logic [19:0] decision_meta  [DEPTH];
   logic [4:0]  decision_write;
   logic [4:0]  decision_read;
   logic        decision_ready;
   logic        head_frag;
   logic [4:0]  head_start;
   logic [4:0]  head_lo;
-  logic [23:0] head_meta;
+  logic [19:0] head_meta;
 
   always_ff @(posedge core_clk) begin
     if (res_valid) begin
@@ -135,7 +137,7 @@ module tte_ingress (
   assign decision_ready = decision_write != decision_read;
   assign head_frag      = decision_frag[decision_read[3:0]];
   assign head_start     = decision_start[decision_read[3:0]];
-  assign head_lo        = decision_lo[decision_read[3:0]];
+  assign head_lo        = {decision_lo[decision_read[3:0]], 1'b0};
   assign head_meta      = decision_meta[decision_read[3:0]];
 
   // head of the delay line
@@ -144,7 +146,7 @@ module tte_ingress (
   // select. next_addr passes a decision written in the same cycle straight through.
   logic         in_packet;
   logic         packet_frag;
-  logic [23:0]  packet_meta;
+  logic [19:0]  packet_meta;
   logic [4:0]   read_addr;
   logic [DEPTH-1:0] read_select;
   logic [4:0]   read_distance;
@@ -187,7 +189,7 @@ module tte_ingress (
   assign dl_lo    = in_packet ? 5'd0 : head_lo;
   assign dl_count = beat_length - {1'b0, dl_lo};
   assign dl_data  = beat_data;
-  assign dl_meta  = in_packet ? packet_meta : head_meta;
+  assign dl_meta  = {1'b0, in_packet ? packet_meta : head_meta};
 
   // next read address
   logic [4:0] decision_following;

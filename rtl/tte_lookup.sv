@@ -8,21 +8,22 @@ module tte_lookup
   input  logic         bist_run,
 
   // parse result
+  // Strip lengths and payload starts end in 2'b10 and carry only the bits above.
   input  logic [55:0]  pr_key,
   input  logic         pr_valid,
   input  logic         pr_lookup,
   input  logic         pr_reasm,
   input  logic [2:0]   pr_status,
   input  logic [1:0]   pr_ttype,
-  input  logic [7:0]   pr_strip,
-  input  logic [7:0]   pr_first_strip,
+  input  logic [7:2]   pr_strip,
+  input  logic [7:2]   pr_first_strip,
   input  logic [4:0]   pr_sop_ptr,
   input  logic [31:0]  pr_src_ip,
   input  logic [15:0]  pr_ip_id,
   input  logic [2:0]   pr_local_idx,
   input  logic [12:0]  pr_offset,
   input  logic         pr_mf,
-  input  logic [6:0]   pr_payload_start,
+  input  logic [6:2]   pr_payload_start,
   input  logic [15:0]  pr_payload_len,
 
   // register port table access
@@ -39,11 +40,13 @@ module tte_lookup
   output logic [15:0]  lookup_bist_fbit,
 
   // decision for the delay line head
+  // res_lo is even (bit 0 is not carried), and res_meta is tx_meta's bits 19:0:
+  // a packet of the delay line is not reassembled, and the reserved bits are 0.
   output logic         res_valid,
   output logic         res_frag,
   output logic [4:0]   res_start_ptr,
-  output logic [4:0]   res_lo,
-  output logic [23:0]  res_meta,
+  output logic [4:1]   res_lo,
+  output logic [19:0]  res_meta,
 
   // fragment header to the reassembly intake
   output logic         fh_valid,
@@ -52,13 +55,13 @@ module tte_lookup
   output logic [2:0]   fh_local_idx,
   output logic [12:0]  fh_offset,
   output logic         fh_mf,
-  output logic [6:0]   fh_payload_start,
+  output logic [6:2]   fh_payload_start,
   output logic [15:0]  fh_payload_len,
   output logic         fh_hit,
   output logic [8:0]   fh_entry,
   output logic [1:0]   fh_ttype,
   output logic [5:0]   fh_tag,
-  output logic [7:0]   fh_first_strip
+  output logic [7:2]   fh_first_strip
 );
 
   // hash, issued with pr_valid
@@ -184,15 +187,15 @@ module tte_lookup
   logic        l1_reasm;
   logic [2:0]  l1_status;
   logic [1:0]  l1_ttype;
-  logic [7:0]  l1_strip;
-  logic [7:0]  l1_first_strip;
+  logic [7:2]  l1_strip;
+  logic [7:2]  l1_first_strip;
   logic [4:0]  l1_sop_ptr;
   logic [31:0] l1_src_ip;
   logic [15:0] l1_ip_id;
   logic [2:0]  l1_local_idx;
   logic [12:0] l1_offset;
   logic        l1_mf;
-  logic [6:0]  l1_payload_start;
+  logic [6:2]  l1_payload_start;
   logic [15:0] l1_payload_len;
   logic [7:0]  l1_index;
   logic [55:0] l1_key;
@@ -202,15 +205,15 @@ module tte_lookup
   logic        l2_reasm;
   logic [2:0]  l2_status;
   logic [1:0]  l2_ttype;
-  logic [7:0]  l2_strip;
-  logic [7:0]  l2_first_strip;
+  logic [7:2]  l2_strip;
+  logic [7:2]  l2_first_strip;
   logic [4:0]  l2_sop_ptr;
   logic [31:0] l2_src_ip;
   logic [15:0] l2_ip_id;
   logic [2:0]  l2_local_idx;
   logic [12:0] l2_offset;
   logic        l2_mf;
-  logic [6:0]  l2_payload_start;
+  logic [6:2]  l2_payload_start;
   logic [15:0] l2_payload_len;
   logic [7:0]  l2_index;
   logic [55:0] l2_key;
@@ -311,8 +314,8 @@ module tte_lookup
   always_ff @(posedge core_clk) begin
     res_frag      <= l2_reasm;
     res_start_ptr <= terminate ? l2_sop_ptr + {2'b0, l2_strip[7:5]} : l2_sop_ptr;
-    res_lo        <= terminate ? l2_strip[4:0] : 5'd0;
-    res_meta      <= {4'd0, terminate ? tag : 6'd0, terminate ? entry : 9'd0, ttype, status};
+    res_lo        <= terminate ? {l2_strip[4:2], 1'b1} : 4'd0;
+    res_meta      <= {terminate ? tag : 6'd0, terminate ? entry : 9'd0, ttype, status};
 
     fh_src_ip        <= l2_src_ip;
     fh_ip_id         <= l2_ip_id;
@@ -325,7 +328,7 @@ module tte_lookup
     fh_entry         <= entry;
     fh_ttype         <= l2_lookup ? l2_ttype : TUNNEL_NONE;
     fh_tag           <= tag;
-    fh_first_strip   <= l2_lookup ? l2_first_strip : 8'd0;
+    fh_first_strip   <= l2_lookup ? l2_first_strip : 6'd0;
   end
 
 endmodule

@@ -75,14 +75,16 @@ module tte_mbist (
   logic       bus_wbit_q;
   logic       bus_cmp_q;
 
-  logic [2:0] track_cmp_q;
-  logic [7:0] track_addr_q [3];
-  logic [3:0] track_background_q [3];
-  logic [2:0] track_element_q [3];
+  // The tracking stages are packed, so that each is one register in synthesis:
+  // the first background stage loads what every wrapper's compare register
+  // loads, and synthesis keeps it as written (the list of kept registers).
+  logic [2:0]      track_cmp_q;
+  logic [2:0][7:0] track_addr_q;
+  logic [2:0][3:0] track_background_q;
+  logic [2:0][2:0] track_element_q;
 
   logic        done_q;
   logic        pass_q;
-  logic [23:0] record_q [MACROS];
 
   logic [MACROS-1:0]   result_fail;
   logic [8*MACROS-1:0] result_fbit;
@@ -92,12 +94,6 @@ module tte_mbist (
   assign result_fail = {chunk_bist_fail, frag_bist_fail, lookup_bist_fail, buffer_bist_fail};
   assign result_fbit = {chunk_bist_fbit, frag_bist_fbit, lookup_bist_fbit, buffer_bist_fbit};
   assign busy        = issue_q || bus_cmp_q || track_cmp_q != 3'd0;
-
-  always_comb begin
-    for (int m = 0; m < MACROS; m++) begin
-      record_fail[m] = record_q[m][0];
-    end
-  end
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
@@ -178,14 +174,27 @@ module tte_mbist (
   end
 
   // first-fail records
-  always_ff @(posedge core_clk) begin
-    for (int m = 0; m < MACROS; m++) begin
+  // A record is {element, background, failing bit, address, fail}. The failing
+  // bit's index has as many bits as the macro's word needs (7 for the buffer
+  // banks, 6 for the lookup ways, 8 for the context memory, 5 for the link
+  // memory); a record holds those, and the bits above read 0.
+  for (genvar m = 0; m < MACROS; m++) begin : g_record
+    localparam int FBIT_BITS = m < 8 ? 7 : m < 10 ? 6 : m == 10 ? 8 : 5;
+
+    logic [15+FBIT_BITS:0] record_q;
+
+    always_ff @(posedge core_clk) begin
       if (core_reset || (start && !run_q)) begin
-        record_q[m] <= 24'd0;
-      end else if (track_cmp_q[2] && mask[m] && result_fail[m] && !record_q[m][0]) begin
-        record_q[m] <= {track_element_q[2], track_background_q[2], result_fbit[8*m +: 8], track_addr_q[2], 1'b1};
+        record_q <= '0;
+      end else if (track_cmp_q[2] && mask[m] && result_fail[m] && !record_q[0]) begin
+        record_q <= {track_element_q[2], track_background_q[2], result_fbit[8*m +: FBIT_BITS],
+                     track_addr_q[2], 1'b1};
       end
     end
+
+    assign record_fail[m]           = record_q[0];
+    assign mbist_records[24*m +: 24] = {record_q[15+FBIT_BITS:9+FBIT_BITS], 8'(record_q[8+FBIT_BITS:9]),
+                                        record_q[8:0]};
   end
 
   // outputs
@@ -193,11 +202,5 @@ module tte_mbist (
   assign bist_run   = run_q;
   assign mbist_done = done_q;
   assign mbist_pass = pass_q;
-
-  always_comb begin
-    for (int m = 0; m < MACROS; m++) begin
-      mbist_records[24*m +: 24] = record_q[m];
-    end
-  end
 
 endmodule

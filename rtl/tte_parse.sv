@@ -26,15 +26,15 @@ module tte_parse
   output logic         pr_reasm,
   output logic [2:0]   pr_status,
   output logic [1:0]   pr_ttype,
-  output logic [7:0]   pr_strip,
-  output logic [7:0]   pr_first_strip,
+  output logic [7:2]   pr_strip,
+  output logic [7:2]   pr_first_strip,
   output logic [4:0]   pr_sop_ptr,
   output logic [31:0]  pr_src_ip,
   output logic [15:0]  pr_ip_id,
   output logic [2:0]   pr_local_idx,
   output logic [12:0]  pr_offset,
   output logic         pr_mf,
-  output logic [6:0]   pr_payload_start,
+  output logic [6:2]   pr_payload_start,
   output logic [15:0]  pr_payload_len
 );
 
@@ -105,8 +105,18 @@ module tte_parse
   end
 
   // frame length over the first five beats
+  // The length after one beat has the 6 bits of a beat length, after two beats 7.
+  logic [5:0] length_0;
+  logic [6:0] length_1;
+  logic [7:0] length_2;
+  logic [7:0] length_3;
   logic [7:0] stage_length [4];
   logic [7:0] length_next  [4];
+
+  assign stage_length[0] = 8'(length_0);
+  assign stage_length[1] = 8'(length_1);
+  assign stage_length[2] = length_2;
+  assign stage_length[3] = length_3;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -116,12 +126,16 @@ module tte_parse
 
   always_ff @(posedge core_clk) begin
     if (start) begin
-      stage_length[0] <= {2'b0, beat_length};
+      length_0 <= beat_length;
     end
-    for (int k = 1; k < 4; k++) begin
-      if (move[k-1]) begin
-        stage_length[k] <= length_next[k-1];
-      end
+    if (move[0]) begin
+      length_1 <= length_next[0][6:0];
+    end
+    if (move[1]) begin
+      length_2 <= length_next[1];
+    end
+    if (move[2]) begin
+      length_3 <= length_next[2];
     end
   end
 
@@ -326,6 +340,10 @@ module tte_parse
   assign geneve = s2_udp_port == 16'd6081 && s2_tunnel_flags[7:6] == 2'd0 && s2_tunnel_protocol == 16'h6558;
 
   assign tunnel_length = vxlan ? 9'd8 : 9'd8 + {1'b0, s2_tunnel_flags[5:0], 2'b0};
+  // The outer headers before the payload are 34 bytes and a multiple of 4 more,
+  // and the tunnel headers a multiple of 4, so bits 1:0 of the payload start and
+  // of the strip length are always 2'b10. They are not stored: the registers from
+  // here on hold bits 6:2 and 9:2.
   assign payload_start = 7'd34 + {1'b0, s2_l4_slot, 2'b0};
   assign strip         = {3'b0, payload_start} + 10'd8 + {1'b0, tunnel_length};
 
@@ -339,10 +357,10 @@ module tte_parse
   logic [15:0]  s3_payload_length;
   logic         s3_local_hit;
   logic [2:0]   s3_local_index;
-  logic [6:0]   s3_payload_start;
+  logic [6:2]   s3_payload_start;
   logic         s3_tunnel;
   logic [1:0]   s3_ttype;
-  logic [9:0]   s3_strip;
+  logic [9:2]   s3_strip;
   logic [4:0]   s3_sop_ptr;
 
   always_ff @(posedge core_clk) begin
@@ -357,10 +375,10 @@ module tte_parse
       s3_payload_length <= s2_payload_length;
       s3_local_hit      <= s2_local_hit;
       s3_local_index    <= s2_local_index;
-      s3_payload_start  <= payload_start;
+      s3_payload_start  <= payload_start[6:2];
       s3_tunnel         <= vxlan || geneve;
       s3_ttype          <= vxlan ? TUNNEL_VXLAN : geneve ? TUNNEL_GENEVE : TUNNEL_NONE;
-      s3_strip          <= strip;
+      s3_strip          <= strip[9:2];
       s3_sop_ptr        <= s2_sop_ptr;
       pr_key            <= {vni_low, s2_vni[15:8], s2_vni[23:16],
                             s2_dst_ip[7:0], s2_dst_ip[15:8], s2_dst_ip[23:16], s2_dst_ip[31:24]};
@@ -378,8 +396,8 @@ module tte_parse
 
   assign ended         = stage_ended[3] || (feed[3] && rxq_eop);
   assign frame_length  = length_next[3];
-  assign fits          = s3_strip <= 10'(WINDOW_BYTES);
-  assign has_payload   = !ended || {2'b0, frame_length} > s3_strip;
+  assign fits          = {s3_strip, 2'b10} <= 10'(WINDOW_BYTES);
+  assign has_payload   = !ended || {2'b0, frame_length} > {s3_strip, 2'b10};
   assign tunnel_checks = s3_udp && s3_tunnel && fits && has_payload;
   assign reassemble    = s3_ipv4 && s3_fragment && s3_udp && s3_local_hit;
 
@@ -388,8 +406,8 @@ module tte_parse
       pr_reasm         <= reassemble;
       pr_lookup        <= s3_ipv4 && tunnel_checks && (s3_fragment ? reassemble && s3_offset == 13'd0 : 1'b1);
       pr_ttype         <= tunnel_checks ? s3_ttype : TUNNEL_NONE;
-      pr_strip         <= s3_strip[7:0];
-      pr_first_strip   <= s3_strip[7:0] - {1'b0, s3_payload_start};
+      pr_strip         <= s3_strip[7:2];
+      pr_first_strip   <= s3_strip[7:2] - {1'b0, s3_payload_start};
       pr_sop_ptr       <= s3_sop_ptr;
       pr_src_ip        <= s3_src_ip;
       pr_ip_id         <= s3_ip_id;

@@ -38,7 +38,7 @@ module tte_readout (
   output logic [4:0]   ro_lo,
   output logic [4:0]   ro_hi,
   output logic         ro_skip,
-  output logic [23:0]  ro_meta,
+  output logic [20:0]  ro_meta,
   input  logic         ro_ready,
 
   output logic         ev_reasm_done,
@@ -389,7 +389,7 @@ module tte_readout (
   logic [1:0]  part_end;
   logic        part_reads;
   logic        part_final;
-  logic [11:0] part_base;
+  logic [11:2] part_base;
   logic        part_done;
 
   // fragment and job being read
@@ -439,7 +439,7 @@ module tte_readout (
       part_end   <= next_span >= 12'd4 ? 2'd3 : 2'(next_span - 12'd1);
       part_reads <= !header_drop[header_read] && next_span > (next_fresh ? 12'd1 : 12'd0);
       part_final <= header_last[header_read];
-      part_base  <= next_fresh ? 12'd0 : part_base + 12'd4;
+      part_base  <= next_fresh ? 10'd0 : part_base + 10'd1;
       if (next_fresh) begin
         strip     <= header_strip[header_read];
         frame_end <= header_frame_end[header_read];
@@ -461,7 +461,7 @@ module tte_readout (
   logic        range_eop;
 
   always_comb begin
-    beat_base   = {part_base + 12'(part_beat), 5'd0};
+    beat_base   = {part_base, part_beat, 5'd0};
     beat_top    = beat_base + 17'd31;
     range_empty = 17'(strip) > beat_top;
     range_lo    = 17'(strip) > beat_base ? 5'(17'(strip) - beat_base) : 5'd0;
@@ -515,9 +515,9 @@ module tte_readout (
   logic [4:0]  tag_hi_q;
   logic [4:0]  tag_hi_qq;
   logic [4:0]  tag_hi_qqq;
-  logic [23:0] tag_meta_q;
-  logic [23:0] tag_meta_qq;
-  logic [23:0] tag_meta_qqq;
+  logic [16:0] tag_meta_q;
+  logic [16:0] tag_meta_qq;
+  logic [16:0] tag_meta_qqq;
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
@@ -534,7 +534,7 @@ module tte_readout (
     tag_eop_q    <= range_eop;
     tag_lo_q     <= range_lo;
     tag_hi_q     <= range_hi;
-    tag_meta_q   <= {3'd0, 1'b1, meta_tag, meta_entry, meta_ttype, tte_pkg::STATUS_TERMINATED};
+    tag_meta_q   <= {meta_tag, meta_entry, meta_ttype};
     tag_push_qq  <= tag_push_q;
     tag_sop_qq   <= tag_sop_q;
     tag_eop_qq   <= tag_eop_q;
@@ -555,7 +555,7 @@ module tte_readout (
   logic [4:0]   out_hi   [OUT_DEPTH];
   logic         out_sop  [OUT_DEPTH];
   logic         out_eop  [OUT_DEPTH];
-  logic [23:0]  out_meta [OUT_DEPTH];
+  logic [16:0]  out_meta [OUT_DEPTH];
   logic [2:0]   out_read;
   logic [2:0]   out_write;
   logic         push;
@@ -598,6 +598,8 @@ module tte_readout (
   assign ro_lo    = out_lo[out_read];
   assign ro_hi    = out_hi[out_read];
   assign ro_skip  = 1'b0;
-  assign ro_meta  = out_sop[out_read] ? out_meta[out_read] : 24'd0;
+  // Only tag, entry and tunnel type are queued: every packet of the reassembly
+  // buffer is terminated and reassembled, and the reserved bits are 0.
+  assign ro_meta  = out_sop[out_read] ? {1'b1, out_meta[out_read], tte_pkg::STATUS_TERMINATED} : 21'd0;
 
 endmodule

@@ -2,6 +2,9 @@ module tte_realign (
   input  logic         core_clk,
   input  logic         core_reset,
 
+  // The metadata is tx_meta's bits 20:0 here and in both streams; the reserved
+  // bits above are 0 and are added at the egress port.
+
   // delay line head
   input  logic         dl_valid,
   input  logic         dl_sop,
@@ -9,7 +12,7 @@ module tte_realign (
   input  logic [4:0]   dl_lo,
   input  logic [5:0]   dl_count,
   input  logic [255:0] dl_data,
-  input  logic [23:0]  dl_meta,
+  input  logic [20:0]  dl_meta,
   output logic         dl_take,
 
   // reassembled stream
@@ -20,7 +23,7 @@ module tte_realign (
   input  logic [4:0]   ro_lo,
   input  logic [4:0]   ro_hi,
   input  logic         ro_skip,
-  input  logic [23:0]  ro_meta,
+  input  logic [20:0]  ro_meta,
   output logic         ro_ready,
 
   // to the egress
@@ -30,7 +33,7 @@ module tte_realign (
   output logic         al_eop,
   output logic [4:0]   al_bytes,
   output logic [255:0] al_data,
-  output logic [23:0]  al_meta
+  output logic [20:0]  al_meta
 );
 
   function automatic logic [255:0] rotate_bytes(input logic [255:0] data, input logic [4:0] amount);
@@ -82,7 +85,7 @@ module tte_realign (
   logic [4:0]   f_lo;
   logic [5:0]   f_count;
   logic [255:0] f_data;
-  logic [23:0]  f_meta;
+  logic [20:0]  f_meta;
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
@@ -119,10 +122,10 @@ module tte_realign (
   // strip.
   logic [5:0]  held;
   logic        started;
-  logic [23:0] meta_hold;
+  logic [20:0] meta_hold;
   logic [5:0]  held_before;
   logic        started_before;
-  logic [23:0] meta;
+  logic [20:0] meta;
   logic [6:0]  total;
   logic        over;
   logic        emit;
@@ -157,6 +160,8 @@ module tte_realign (
     end
   end
 
+  // meta_hold loads with the stage 1 registers below, so it is also the
+  // metadata of stage 1
   always_ff @(posedge core_clk) begin
     if (advance && f_valid) begin
       meta_hold <= meta;
@@ -175,7 +180,6 @@ module tte_realign (
   logic         s1_flush;
   logic         s1_flush_sop;
   logic [4:0]   s1_flush_bytes;
-  logic [23:0]  s1_meta;
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
@@ -199,7 +203,6 @@ module tte_realign (
       s1_emit_bytes  <= over ? 5'd0 : total[4:0];
       s1_flush_sop   <= !(started_before || emit);
       s1_flush_bytes <= held_after[4:0];
-      s1_meta        <= meta;
     end
   end
 
@@ -210,7 +213,7 @@ module tte_realign (
   logic         flush_pending;
   logic         flush_sop;
   logic [4:0]   flush_bytes;
-  logic [23:0]  flush_meta;
+  logic [20:0]  flush_meta;
 
   assign rotated = rotate_bytes(s1_data, {2'b0, s1_rotation});
 
@@ -247,10 +250,10 @@ module tte_realign (
     if (advance) begin
       if (flush_pending) begin
         al_data <= held_data;
-        al_meta <= flush_sop ? flush_meta : 24'd0;
+        al_meta <= flush_sop ? flush_meta : 21'd0;
       end else begin
         al_data <= merged;
-        al_meta <= s1_emit_sop ? s1_meta : 24'd0;
+        al_meta <= s1_emit_sop ? meta_hold : 21'd0;
       end
 
       if (s1_valid) begin
@@ -258,7 +261,7 @@ module tte_realign (
         if (s1_flush) begin
           flush_sop   <= s1_flush_sop;
           flush_bytes <= s1_flush_bytes;
-          flush_meta  <= s1_meta;
+          flush_meta  <= meta_hold;
         end
       end
     end

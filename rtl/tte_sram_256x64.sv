@@ -115,7 +115,7 @@ module tte_sram_256x64 (
   logic             compare_wbit_q;
   logic             check_q;
   logic [7:0]       check_bit_expected_q;
-  logic [BYTES-1:0] check_byte_pattern_q;
+  logic [BYTES-1:1] check_byte_pattern_q;
   logic [WIDTH-1:0] capture_q;
   logic [9:0]       observe_q;
   logic [WIDTH-1:0] expected;
@@ -131,11 +131,13 @@ module tte_sram_256x64 (
   // Every background selects one bit of the bit index, so a pattern bit is set by
   // either its position in the byte or the byte number, never both. The expected
   // word is held as these two parts so that no register drives every compare bit.
+  // The byte part of byte 0 is 0 in every background (its index bits 3 and up
+  // are 0), so it is not stored.
   always_ff @(posedge core_clk) begin
     for (int i = 0; i < 8; i++) begin
       check_bit_expected_q[i] <= pattern_bit(compare_background_q, 8'(i)) ^ compare_wbit_q;
     end
-    for (int b = 0; b < BYTES; b++) begin
+    for (int b = 1; b < BYTES; b++) begin
       check_byte_pattern_q[b] <= pattern_bit(compare_background_q, 8'(8 * b));
     end
   end
@@ -157,18 +159,26 @@ module tte_sram_256x64 (
   end
 
   always_comb begin
-    for (int i = 0; i < WIDTH; i++) begin
+    for (int i = 0; i < 8; i++) begin
+      expected[i] = check_bit_expected_q[i];
+    end
+    for (int i = 8; i < WIDTH; i++) begin
       expected[i] = check_bit_expected_q[i % 8] ^ check_byte_pattern_q[i / 8];
     end
   end
 
   assign mismatch = (capture_q ^ expected) | (rdata ^ expected);
 
+  // The index of the failing bit has INDEX_BITS bits, and only those are stored.
+  logic [INDEX_BITS-1:0] fail_bit_q;
+
+  assign bist_fbit = 8'(fail_bit_q);
+
   // in test mode the observe register drives bist_fail, otherwise synthesis removes it as unloaded
   always_ff @(posedge core_clk) begin
     bist_fail <= test_mode ? ^observe_q : check_q && mismatch != '0;
     if (check_q || test_mode) begin
-      bist_fbit <= lowest_bit(mismatch);
+      fail_bit_q <= INDEX_BITS'(lowest_bit(mismatch));
     end
   end
 

@@ -25,8 +25,6 @@ foreach lib $::env(FAST_LIBS) {
 
 read_db $::env(STAGE_DIR)/5_route.odb
 set ::clock_tree_built 1
-read_sdc $::env(CONSTRAINTS_DIR)/tte_func.sdc
-source $::env(FLOW_SCRIPTS)/modes.tcl
 
 # Only flavour swaps happen here, so every cell may take the flavour of
 # its own kind, including those that the placement and repair steps bar
@@ -55,6 +53,12 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(STAGE_DIR)/5_4_vt_eco_start.spef
 read_spef -corner slow $::env(STAGE_DIR)/5_4_vt_eco_start.spef
 read_spef -corner fast $::env(STAGE_DIR)/5_4_vt_eco_start.spef
+
+# The constraints come after the parasitics: the port budgets follow the
+# clock latency that the session computes when they are read, and that
+# latency must include the wires.
+read_sdc $::env(CONSTRAINTS_DIR)/tte_func.sdc
+source $::env(FLOW_SCRIPTS)/modes.tcl
 
 set block [ord::get_db_block]
 set report [open $::env(STAGE_DIR)/5_4_vt_eco.rpt w]
