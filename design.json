@@ -79,7 +79,7 @@
       "+test=resets",
       "+test=tap",
       "+test=bist",
-      "+test=bist_stuck +stuck=u_bank2_hi +stuck_addr=77 +stuck_bit=45 +stuck_val=1",
+      "+test=bist_stuck +stuck=u_bank2_hi +stuck_addr=77 +stuck_bit=45 +stuck_val=1 +stuck2=u_bank0_hi +stuck2_addr=130 +stuck2_bit=100 +stuck2_val=0 +stuck3=u_context +stuck3_addr=20 +stuck3_bit=218 +stuck3_val=1",
       "+test=random +seed=7",
       "+test=bist_stuck +stuck=u_macro +stuck_addr=45 +stuck_bit=21 +stuck_val=0"
     ],

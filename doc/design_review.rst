@@ -3,8 +3,8 @@ Dokoso-TTE design review
 ========================
 
 Findings R1 to R13 come from the review of the architecture plan before
-design work, S1 to S4 from a second review, and L1 from the sign-off of the
-first layout. The fixes below are part of the
+design work, S1 to S4 from a second review, L1 from the sign-off of the
+first layout, and L2 from the rtl check of release 1.0. The fixes below are part of the
 Specification. A bench run is named by its test plusarg (for example
 ``+test=reasm``), and a sign-off check by its name in the sign-off command.
 
@@ -178,3 +178,19 @@ Specification. A bench run is named by its test plusarg (for example
        chain, and the reset ports reach only the first stage.
      - bench ``resets``, the project's scan capture simulation, sign-off
        ``clocks`` and ``slack`` in capture mode
+   * - L2
+     - Registers that store a value that never varies, or a copy of another
+       register, without reset (bits 1:0 of payload starts and strip
+       lengths, reserved tx_meta bits, the BIST compare registers of every
+       memory wrapper and others: 515 register bits in R16's synthesized
+       netlist). Synthesis removed or merged them, so the netlist had no
+       register to compare with, and the sign-off's rtl check failed on the
+       registers that read them (S16).
+     - moderate
+     - Constant bits are not stored, and fields are narrowed to what varies.
+       Equal registers inside a unit are one register. Copies that a unit
+       or a memory wrapper keeps for its own place are kept in synthesis as
+       written, from a list that synthesis and the own equivalence check
+       read.
+     - the project's register audit (``make register-audit``), sign-off
+       ``rtl`` on the synthesized netlist (N5-B), ``make rtl-equiv``

@@ -10,7 +10,11 @@ supplied only through its M9 straps, from bumps directly above it.
 
 The block is released as 1.0 but not signed off. Release 1.0 is run R16
 with its sign-off S16, in which every check passes except the sign-off's
-rtl check, which is open as a fault of the tool (see the README). R16 is
+rtl check. That failure was first taken for a fault of the tool; it came
+from registers that synthesis removed as constants or merged (run N5), and
+the RTL after release 1.0 passes the check on its synthesized netlist. The
+views below are release 1.0's, until a layout of that RTL is signed off
+(see the README). R16 is
 the same layout as R15: the final netlists are equal byte for byte and the
 DEF files equal apart from their headers. ``make handoff`` built and read
 back every view of R15. Figures marked R15 come from R15's final database,

@@ -96,3 +96,11 @@ equal registers in synthesis (B, D) did not help either.
 
 The layout R12 was built with variant A. The scripts take variant E from the
 next full run on.
+
+What it turned out to be (N5): the reading above was wrong. The check
+pairs registers by name and lists a pair as "only in" on both sides when
+their next states differ; the differences came from registers that
+synthesis had removed as constants or merged with equal registers
+(compare_background_q of every wrapper, the readout's read pipeline, bits 1:0
+of the payload start, and others). With those registers fixed in the RTL or
+kept in synthesis, the check passes on the synthesized netlist (N5-B).

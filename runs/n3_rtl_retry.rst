@@ -24,3 +24,8 @@ u_realign.
 
 Not done: the own check that would stand in (make rtl-equiv, N2) still has
 no verdict.
+
+What it turned out to be (N5): not a fault of the check. The differing
+registers follow from registers that synthesis removed as constants or
+merged with equal ones; N5 lists them, and with the RTL and the synthesis
+script changed the check passes on the synthesized netlist (N5-B).

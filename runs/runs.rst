@@ -449,3 +449,21 @@ measures them has run.
      - DRC 3 of 3, LVS 7 of 7
      - (as R16)
      - Run of record R16 and its sign-off S16
+   * - N5-A
+     - synthesis and floorplan of the RTL without constant and merged registers (before the BIST tracking stages were kept); register audit and sign-off rtl check
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - Registers that synthesis removed, and the rtl check on the synthesized netlist (N5)
+   * - N5-B
+     - the same at commit c6c90ac; register audit PASS, sign-off rtl PASS (7 of 7), rtl-equiv PASS
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - Registers that synthesis removed, and the rtl check on the synthesized netlist (N5)

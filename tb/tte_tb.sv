@@ -3140,6 +3140,8 @@ module tte_tb;
     int stuck_addr;
     int stuck_bit;
     int stuck_val;
+    string prefix;
+    int matched;
     logic [11:0] faulty;
     logic [23:0] records[12];
     string path;
@@ -3202,23 +3204,36 @@ module tte_tb;
       end_case("table access held by the BIST and abandoned by a register reset");
     end else begin
       begin_case();
-      if (!$value$plusargs("stuck=%s", name)) name = "";
-      if (!$value$plusargs("stuck_addr=%d", stuck_addr)) stuck_addr = 0;
-      if (!$value$plusargs("stuck_bit=%d", stuck_bit)) stuck_bit = 0;
-      if (!$value$plusargs("stuck_val=%d", stuck_val)) stuck_val = 0;
-      // the models plant the bit in every macro whose path holds the name
+      // The models plant each fault (plusargs stuck, stuck2 and stuck3) in every
+      // macro whose path holds its name. A macro takes one fault at most, whose
+      // record is then exact.
       faulty = '0;
-      for (int m = 0; m < 12; m++) begin
-        macro_info(m, path, rows, width);
-        if (name.len() > 0 && contains({"tte_tb.dut.", path}, name) && stuck_addr >= 0 && stuck_addr < rows &&
-            stuck_bit >= 0 && stuck_bit < width) begin
-          faulty[m] = 1'b1;
-          expected_record(width, stuck_bit, stuck_val, background, element);
-          records[m] = {3'(element), 4'(background), 8'(stuck_bit), 8'(stuck_addr), 1'b1};
+      for (int f = 0; f < 3; f++) begin
+        prefix = f == 0 ? "stuck" : $sformatf("stuck%0d", f + 1);
+        if (!$value$plusargs({prefix, "=%s"}, name)) name = "";
+        if (!$value$plusargs({prefix, "_addr=%d"}, stuck_addr)) stuck_addr = 0;
+        if (!$value$plusargs({prefix, "_bit=%d"}, stuck_bit)) stuck_bit = 0;
+        if (!$value$plusargs({prefix, "_val=%d"}, stuck_val)) stuck_val = 0;
+        if (f == 0 && name.len() == 0) begin
+          fail("no +stuck for the stuck-bit run");
         end
-      end
-      if (faulty == '0) begin
-        fail($sformatf("no macro for +stuck=%s", name));
+        matched = 0;
+        for (int m = 0; m < 12; m++) begin
+          macro_info(m, path, rows, width);
+          if (name.len() > 0 && contains({"tte_tb.dut.", path}, name) && stuck_addr >= 0 && stuck_addr < rows &&
+              stuck_bit >= 0 && stuck_bit < width) begin
+            if (faulty[m]) begin
+              fail($sformatf("macro %0d takes more than one planted fault", m));
+            end
+            faulty[m] = 1'b1;
+            matched++;
+            expected_record(width, stuck_bit, stuck_val, background, element);
+            records[m] = {3'(element), 4'(background), 8'(stuck_bit), 8'(stuck_addr), 1'b1};
+          end
+        end
+        if (name.len() > 0 && matched == 0) begin
+          fail($sformatf("no macro for +%s=%s", prefix, name));
+        end
       end
 
       // masked out, the fault goes unseen
@@ -3242,8 +3257,8 @@ module tte_tb;
           if (status[2 + 24 * m +: 24] !== records[m]) begin
             fail($sformatf("macro %0d record %06h, expected %06h", m, status[2 + 24 * m +: 24], records[m]));
           end
-          $display("macro %0d address %0d bit %0d background %0d element %0d", m, stuck_addr, stuck_bit,
-                   records[m][20:17], records[m][23:21]);
+          $display("macro %0d address %0d bit %0d background %0d element %0d", m, records[m][8:1],
+                   records[m][16:9], records[m][20:17], records[m][23:21]);
         end else if (status[2 + 24 * m] !== 1'b0) begin
           fail($sformatf("macro %0d record %06h without a fault", m, status[2 + 24 * m +: 24]));
         end

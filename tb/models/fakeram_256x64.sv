@@ -9,12 +9,15 @@ module fakeram_256x64 (
 
   logic [63:0] mem [256];
 
-  // planted stuck bit
+  // planted stuck bits: up to three faults, given by the plusargs stuck, stuck2
+  // and stuck3 (each with its _addr, _bit and _val), in every macro whose path
+  // holds the name
+  localparam int FAULTS = 3;
   string stuck_name;
-  bit    stuck_here;
-  int    stuck_addr;
-  int    stuck_bit;
-  int    stuck_val;
+  bit    stuck_here [FAULTS];
+  int    stuck_addr [FAULTS];
+  int    stuck_bit  [FAULTS];
+  int    stuck_val  [FAULTS];
 
   function automatic bit contains(string text, string part);
     for (int i = 0; i + part.len() <= text.len(); i++) begin
@@ -26,21 +29,28 @@ module fakeram_256x64 (
   endfunction
 
   initial begin
-    stuck_here = 0;
-    if ($value$plusargs("stuck=%s", stuck_name) && stuck_name.len() > 0 && contains($sformatf("%m"), stuck_name)) begin
-      stuck_here = 1;
-      if (!$value$plusargs("stuck_addr=%d", stuck_addr)) stuck_addr = 0;
-      if (!$value$plusargs("stuck_bit=%d", stuck_bit)) stuck_bit = 0;
-      if (!$value$plusargs("stuck_val=%d", stuck_val)) stuck_val = 0;
-      $display("%m: bit %0d of row %0d stuck at %0d", stuck_bit, stuck_addr, stuck_val);
+    string prefix;
+    for (int f = 0; f < FAULTS; f++) begin
+      prefix = f == 0 ? "stuck" : $sformatf("stuck%0d", f + 1);
+      stuck_here[f] = 0;
+      if ($value$plusargs({prefix, "=%s"}, stuck_name) && stuck_name.len() > 0
+          && contains($sformatf("%m"), stuck_name)) begin
+        stuck_here[f] = 1;
+        if (!$value$plusargs({prefix, "_addr=%d"}, stuck_addr[f])) stuck_addr[f] = 0;
+        if (!$value$plusargs({prefix, "_bit=%d"}, stuck_bit[f])) stuck_bit[f] = 0;
+        if (!$value$plusargs({prefix, "_val=%d"}, stuck_val[f])) stuck_val[f] = 0;
+        $display("%m: bit %0d of row %0d stuck at %0d", stuck_bit[f], stuck_addr[f], stuck_val[f]);
+      end
     end
   end
 
   function automatic logic [63:0] read_word(logic [7:0] row);
     logic [63:0] word;
     word = mem[row];
-    if (stuck_here && int'(row) == stuck_addr && stuck_bit >= 0 && stuck_bit < 64) begin
-      word[stuck_bit] = stuck_val[0];
+    for (int f = 0; f < FAULTS; f++) begin
+      if (stuck_here[f] && int'(row) == stuck_addr[f] && stuck_bit[f] >= 0 && stuck_bit[f] < 64) begin
+        word[stuck_bit[f]] = stuck_val[f][0];
+      end
     end
     return word;
   endfunction

@@ -13,35 +13,33 @@ each receive slice.
 
 ![layout of run R15, the same layout as R16: macros in purple, cell rows, pins by edge, M8 and M9 straps of VDD (red) and VSS (blue)](runs/r15_layout.png)
 
-The design is **not signed off**. It is released as **1.0** with one open
-item, the sign-off's rtl check, whose failure is a fault of the tool.
+The design is **not signed off**. It is released as **1.0**, which the
+sign-off leaves open on its rtl check.
 
 Release 1.0 is the layout of run R16 at commit caf674c: RTL, constraints,
 flow scripts and sign-off configuration. R16 and its sign-off S16 are one
 `make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=10` on a clean clone of
 that commit with an empty build folder, from synthesis to GDS, the own
 checks, the sign-off in every mode and the shift power run (R16 record).
-S16 gives SIGNOFF OPEN: every check passes except rtl, and rtl fails only
-on the tool row of `signoff/pending`. R16 is the same layout as R15, whose
+S16 gives SIGNOFF OPEN: every check passes except rtl. Release 1.0 listed
+that failure as a fault of the tool. It was not one: the RTL of release 1.0
+held registers that never vary or copy another register, which synthesis
+removed or merged, so the netlist had no register to compare them with
+(design review L2, run N5). The release run of 1.0 (REL15 on R15's layout)
+failed on the same check and was stopped after 66 minutes; it had passed
+the 21 other checks that it reached. R16 is the same layout as R15, whose
 figures the documents give.
 
-The release run (`signoff run --release`, run REL15 on R15's layout)
-refuses, since nothing may be open under it: rtl fails on the same tool
-row. That run was stopped after 66 minutes, when the detailed route of R16
-needed the memory, and had passed every other check that it had reached
-(21 of them). The block is released with the pending list as it stands.
+Release 1.1 is in progress. Its RTL (commit c6c90ac) stores no constant
+and no copy that synthesis removes, and keeps the copies that each unit and
+memory wrapper holds for its own place; the sign-off's rtl check passes on
+its synthesized netlist (N5-B), as do the register audit and the own
+equivalence check. Its layout, its sign-off of record and its release run
+are not yet made, so the figures below are release 1.0's.
 
-The sign-off's rtl check leaves registers of equal function unpaired even
-under one name (N1, N3, S15, S16). The project's own check stands in
-(`make rtl-equiv`, N4): ABC proves every register load, output and macro
-input of the synthesized netlist equal to the RTL model after Yosys's
-generic synthesis passes, and the failing case (one XOR gate turned into
-XNOR) fails at the points that the gate reaches. The equivalence of the
-final netlist with the synthesized one (equiv) and the bench on both
-netlists (gatesim) pass in S16.
-
-The RTL is frozen from commit 4476133, with one change since, for a
-reason from the sign-off report (commit 43f50e5, design review L1).
+The RTL is frozen from commit 4476133, with two changes since, each for a
+reason from a sign-off report: commit 43f50e5 (design review L1) and
+commit c6c90ac (design review L2).
 
 ## Targets and results
 
@@ -70,7 +68,7 @@ reason from the sign-off report (commit 43f50e5, design review L1).
 | scan | eight chains within two flip-flops | 8 chains of 2,935 and 2,936 flip-flops, two lockup latches; shift simulation passes | S16 own checks |
 | scan capture of the BIST multiplexers | a multiplexer fault is caught | passes on the final netlist (5,760 capture bits), fails at exactly the broken bit | S16 own checks |
 | BIST on the final netlist | passes on good memories, reports a failing cell | 23,114 cycles; row 45, bit 21 reported by each of the 12 macros | S16 own checks |
-| rtl equivalence | the final netlist equals the RTL | open in the sign-off: registers of equal function are not paired even under one name (tool; N1, N3, S16: 2,298 of 23,892 registers and 8 macro inputs). The own check proves the synthesized netlist equal to the RTL after Yosys's generic passes, 23,812 registers paired (N4) | S16, caf674c; N4 |
+| rtl equivalence | the final netlist equals the RTL | release 1.0: failed (S16: 2,298 of 23,892 registers and 8 macro inputs), from registers that synthesis removed (L2). The RTL of c6c90ac passes the check on its synthesized netlist (7 of 7 items), and its register audit finds a flip-flop for each of its 23,926 register bits | S16, caf674c; N5-B, c6c90ac |
 | CI time | about 20 minutes | 13.4 minutes on a clean clone of e5d2769 beside the final stage and S15 (CI3); 31.9 minutes before | CI3, e5d2769 |
 
 Every slack, power and IR figure that involves the macros rests on the
@@ -106,7 +104,7 @@ Verilog and KLayout, with the ASAP7 platform of the flow.
 | command | what it does |
 |---|---|
 | `make` | synthesis, floorplan, power grid and placement, the placement checks and the four-state reset check |
-| `make ci` | the test command: lint and `signoff run --only lock,design,bench,mutants,coverage` beside the flow through placement with scan stitching in build/ci (global placement without its timing-driven pass), then `signoff run --early` on that placed database beside the reset check, the placement and scan chain checks and their failing cases |
+| `make ci` | the test command: lint and `signoff run --only lock,design,bench,mutants,coverage` beside the flow through placement with scan stitching in build/ci (global placement without its timing-driven pass), then `signoff run --early` on that placed database beside the reset check, the placement and scan chain checks, the register audit and their failing cases |
 | `make bench` | the testbench runs through signoff |
 | `make model` | the Murphi models of the reassembly protocol (outside CI; needs the Debian package rumur) |
 | `make grt`, `make route` | the flow up to global routing, and detailed routing from the saved global route (about 2 hours and 43 GB at 10 threads) |
@@ -114,8 +112,9 @@ Verilog and KLayout, with the ASAP7 platform of the flow.
 | `make vt-eco-bad` | the failing case of that ECO's proof: a repair that also resizes one buffer must stop the stage |
 | `make eco`, `make eco-route` | repair with new buffers on the extracted routed layout, and routing of the repaired nets, outside the chain to GDS: the routing session reroutes every net, like the detailed route (E12) |
 | `make rtl-equiv` | the own equivalence check of the synthesized netlist against the RTL, with ABC, about 12 minutes (N4); `make rtl-equiv-bad` is its failing case |
+| `make register-audit` | every RTL register bit that something reads has a flip-flop of its name in the synthesized netlist, under a minute (N5); `make register-audit-bad` is its failing case, and `scripts/register_audit --explain` says why a missing bit was removed |
 | `make final` | fill, the final checks, GDS, netlist and one timing view a corner, from the threshold-flavour ECO's database |
-| `make own-checks` | the project's own checks on the final layout, each with its failing case, side by side: placement, SLVT share, scan chain description and rules, reset check, scan shift simulation, scan capture simulation of the BIST multiplexers, BIST simulation and the RTL equivalence of the synthesized netlist |
+| `make own-checks` | the project's own checks on the final layout, each with its failing case, side by side: placement, SLVT share, scan chain description and rules, reset check, scan shift simulation, scan capture simulation of the BIST multiplexers, BIST simulation, the RTL equivalence of the synthesized netlist and the register audit |
 | `make signoff` | the flow to GDS, then side by side `make own-checks`, `signoff run` in every mode, and power and IR drop again on the scan shift workload (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
 | `make handoff` | the hand-off views of the final layout in build/handoff, read back in plain sta |
 | `make picture` | the layout picture of the final layout |
