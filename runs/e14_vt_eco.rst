@@ -136,6 +136,14 @@ budgets are the likely cause of the difference, which was not traced
 further. The sign-off's figure decides; the next version of the stage should read the
 constraints after the parasitics.
 
+Fixed in commit c6c90ac: the stage reads the constraints after the
+parasitics. Run on R16's routed database (4 threads, 23 minutes), its first
+four lines now read what the later lines read, for example "routed,
+test_mode 0: slow setup -21.3 hold 5.9, fast setup 222.4 hold -1.0" where
+R16's report read hold -4.0 and -4.4; every later line, the 168 swaps and
+the routed nets (102,334 of 102,334 with their wires) are the same as in
+R16's report.
+
 The lost wires, and the fix (R14, R14F)
 ---------------------------------------
 

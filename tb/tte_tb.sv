@@ -3209,7 +3209,11 @@ module tte_tb;
       // record is then exact.
       faulty = '0;
       for (int f = 0; f < 3; f++) begin
-        prefix = f == 0 ? "stuck" : $sformatf("stuck%0d", f + 1);
+        if (f == 0) begin
+          prefix = "stuck";
+        end else begin
+          prefix = $sformatf("stuck%0d", f + 1);
+        end
         if (!$value$plusargs({prefix, "=%s"}, name)) name = "";
         if (!$value$plusargs({prefix, "_addr=%d"}, stuck_addr)) stuck_addr = 0;
         if (!$value$plusargs({prefix, "_bit=%d"}, stuck_bit)) stuck_bit = 0;

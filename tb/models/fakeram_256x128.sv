@@ -31,7 +31,11 @@ module fakeram_256x128 (
   initial begin
     string prefix;
     for (int f = 0; f < FAULTS; f++) begin
-      prefix = f == 0 ? "stuck" : $sformatf("stuck%0d", f + 1);
+      if (f == 0) begin
+        prefix = "stuck";
+      end else begin
+        prefix = $sformatf("stuck%0d", f + 1);
+      end
       stuck_here[f] = 0;
       if ($value$plusargs({prefix, "=%s"}, stuck_name) && stuck_name.len() > 0
           && contains($sformatf("%m"), stuck_name)) begin
