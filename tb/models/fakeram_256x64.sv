@@ -30,6 +30,7 @@ module fakeram_256x64 (
 
   initial begin
     string prefix;
+    int    number;
     for (int f = 0; f < FAULTS; f++) begin
       if (f == 0) begin
         prefix = "stuck";
@@ -40,9 +41,12 @@ module fakeram_256x64 (
       if ($value$plusargs({prefix, "=%s"}, stuck_name) && stuck_name.len() > 0
           && contains($sformatf("%m"), stuck_name)) begin
         stuck_here[f] = 1;
-        if (!$value$plusargs({prefix, "_addr=%d"}, stuck_addr[f])) stuck_addr[f] = 0;
-        if (!$value$plusargs({prefix, "_bit=%d"}, stuck_bit[f])) stuck_bit[f] = 0;
-        if (!$value$plusargs({prefix, "_val=%d"}, stuck_val[f])) stuck_val[f] = 0;
+        if (!$value$plusargs({prefix, "_addr=%d"}, number)) number = 0;
+        stuck_addr[f] = number;
+        if (!$value$plusargs({prefix, "_bit=%d"}, number)) number = 0;
+        stuck_bit[f] = number;
+        if (!$value$plusargs({prefix, "_val=%d"}, number)) number = 0;
+        stuck_val[f] = number;
         $display("%m: bit %0d of row %0d stuck at %0d", stuck_bit[f], stuck_addr[f], stuck_val[f]);
       end
     end

@@ -76,23 +76,23 @@ fakeram views, which are typical-only, so these figures are estimates.
 
 ## Current work
 
-R16 rebuilt the block from an empty build folder in one `make signoff` and
-gave the same layout as R15, stage for stage (R16 record). The own RTL
-equivalence check now proves the synthesized netlist against the RTL with
-ABC on models cut at the registers, where the Yosys equiv passes of N2 gave
-no verdict (N4).
+Release 1.1: the RTL no longer holds registers that synthesis removes
+(commit c6c90ac, design review L2). The register audit lists the 515
+register bits of release 1.0 that had no flip-flop, each with its reason,
+and the sign-off's rtl check passes on the synthesized netlist of the new
+RTL (N5). The bench plants up to three stuck bits, which catches the two
+mutants that the change brought into the draw (N5). The threshold-flavour
+ECO reads the constraints after the parasitics (E14 record).
 
 Open:
 
-- rtl equivalence: the sign-off's check leaves registers of equal function
-  unpaired (tool row, tried again in N3, S15 and S16). The own check covers
-  the mapping to the library but trusts Yosys's generic passes, and it was
-  not part of S16, which ran at the commit before it.
-- The release run was not completed: REL15 was stopped after 66 minutes,
-  with rtl failed and 21 checks passed.
-- Hold is met by a small margin: +0.78 ps at FF on one path of u_frag.
-- The stage's report of the threshold-flavour ECO times port paths against
-  budgets read before the parasitics (E14 record).
+- Release 1.1 has no layout of record yet: one `make signoff
+  SIGNOFF_FLAGS=--record` from a clean checkout with an empty build folder
+  (about 3.5 hours of flow and 2 of sign-off), then `signoff run
+  signoff/tte.toml --release` on that layout with nothing beside it, then
+  `make handoff`.
+- Hold is met by a small margin in release 1.0: +0.78 ps at FF on one path
+  of u_frag.
 
 ## Use
 
