@@ -467,3 +467,21 @@ measures them has run.
      - not run
      - not run
      - Registers that synthesis removed, and the rtl check on the synthesized netlist (N5)
+   * - R17
+     - trial: make final in the working build folder with the RTL of c6c90ac; rtl and equiv on its routed database pass
+     - +20.1 after the ECO (flow's extraction; -21.6 routed)
+     - 0
+     - +0.1 at the fast corner (flow's extraction in the ECO)
+     - 0
+     - 0 router violations
+     - 31,641 (57%) with the macros
+     - Trial layout of the release 1.1 RTL (R17)
+   * - CI4
+     - .ci/run on a clean clone of d8192b0 with an empty HOME, beside R17's final stage and rtl check: passed in 828 s (a run on 83e4ad7 before it failed the reset check's build under Icarus Verilog, fixed in c7de559 and d8192b0)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - Trial layout of the release 1.1 RTL (R17)

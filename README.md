@@ -69,7 +69,7 @@ commit c6c90ac (design review L2).
 | scan capture of the BIST multiplexers | a multiplexer fault is caught | passes on the final netlist (5,760 capture bits), fails at exactly the broken bit | S16 own checks |
 | BIST on the final netlist | passes on good memories, reports a failing cell | 23,114 cycles; row 45, bit 21 reported by each of the 12 macros | S16 own checks |
 | rtl equivalence | the final netlist equals the RTL | release 1.0: failed (S16: 2,298 of 23,892 registers and 8 macro inputs), from registers that synthesis removed (L2). The RTL of c6c90ac passes the check on its synthesized netlist (7 of 7 items), and its register audit finds a flip-flop for each of its 23,926 register bits | S16, caf674c; N5-B, c6c90ac |
-| CI time | about 20 minutes | 13.4 minutes on a clean clone of e5d2769 beside the final stage and S15 (CI3); 31.9 minutes before | CI3, e5d2769 |
+| CI time | about 20 minutes | 13.8 minutes on a clean clone of d8192b0 beside R17's final stage, with the register audit (CI4); 13.4 minutes on e5d2769 (CI3) | CI4, d8192b0 |
 
 Every slack, power and IR figure that involves the macros rests on the
 fakeram views, which are typical-only, so these figures are estimates.
@@ -84,6 +84,12 @@ RTL (N5). The bench plants up to three stuck bits, which catches the two
 mutants that the change brought into the draw (N5). The threshold-flavour
 ECO reads the constraints after the parasitics (E14 record).
 
+A trial layout of the new RTL, R17, routed with 0 violations in 2 h 05 and
+closes in the flow's own reports (setup +20.1 ps at SS and hold +0.1 ps at
+FF after the threshold-flavour ECO, against R16's +20.0 and +0.8 ps). The
+sign-off's rtl and equiv checks pass on its routed database. It is not a
+run of record and was not signed off (R17 record).
+
 Open:
 
 - Release 1.1 has no layout of record yet: one `make signoff
@@ -91,8 +97,9 @@ Open:
   (about 3.5 hours of flow and 2 of sign-off), then `signoff run
   signoff/tte.toml --release` on that layout with nothing beside it, then
   `make handoff`.
-- Hold is met by a small margin in release 1.0: +0.78 ps at FF on one path
-  of u_frag.
+- Hold is met by a small margin: +0.78 ps at FF on one path of u_frag in
+  release 1.0, and +0.1 ps in R17's ECO report, where the ECO's hold step
+  could swap only one cell within its setup margin.
 
 ## Use
 
