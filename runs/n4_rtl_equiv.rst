@@ -132,3 +132,8 @@ What the check does not cover
 - Undefined values of the RTL are compared as 0, which is the choice
   synthesis made. A netlist that chose differently at such a point would
   fail here although it is a legal implementation.
+
+What the rtl failure turned out to be (N5): not a fault of the check, but
+registers of the RTL that synthesis removed as constants or merged with
+equal ones; with those fixed in the RTL and the synthesis script, the check
+passes on the synthesized netlist (N5-B) and on a routed layout (R17).

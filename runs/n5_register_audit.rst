@@ -28,7 +28,9 @@ On R16's synthesized netlist and the RTL of release 1.0 (commit 2de301b,
 257 of them constant 0, 40 constant 1, 217 equal to another register and 1
 kept under another name. The sign-off counts 23,892 RTL registers and N4
 paired 23,812 flip-flops; the difference of 80 between those two counts is
-a net figure, since the check also drops registers of its own.
+a net figure, since the check also drops registers of its own. The full
+list, bit by bit with its reason, is runs/n5_audit_release_1_0.txt, which
+the script wrote.
 
 .. list-table:: RTL register bits without a flip-flop in R16's synthesized netlist
    :header-rows: 1

@@ -116,3 +116,8 @@ fault reported by all 12 macros).
 
 runs/signoff.csv is renewed from S16. The R15 record's analysis of the five
 surviving mutants holds for S16, whose mutant runs give the same survivors.
+
+What the rtl failure turned out to be (N5): not a fault of the check, but
+registers of the RTL that synthesis removed as constants or merged with
+equal ones; with those fixed in the RTL and the synthesis script, the check
+passes on the synthesized netlist (N5-B) and on a routed layout (R17).

@@ -36,3 +36,8 @@ row. The checks that had not run (ir, exceptions, constrained, clocks, sdc,
 routing and the release bars themselves) passed or were open in S16 on the
 same layout, but not under --release, and no complete release run was made.
 Its figures are not copied into runs/signoff.csv.
+
+What the rtl failure turned out to be (N5): not a fault of the check, but
+registers of the RTL that synthesis removed as constants or merged with
+equal ones; with those fixed in the RTL and the synthesis script, the check
+passes on the synthesized netlist (N5-B) and on a routed layout (R17).
