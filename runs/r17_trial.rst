@@ -73,7 +73,15 @@ of 7 items (891 s, 32 of 73,656 compare points on 20,000 random cycles).
 The clean-clone CI run CI4 (.ci/run on d8192b0, empty HOME) ran beside
 R17's final stage and passed in 828 s.
 
+``signoff run --only slack`` on R17's final database (8 jobs, 2,116 s):
+102 of 102 items pass; worst setup +14.9 ps (capture mode at SS,
+u_mbist.bus_wbit_q to u_buffer.u_bank3_hi.capture_q[101]), +20.2 ps in func
+mode; worst hold +0.058 ps at FF in every mode, from the flip-flop
+u_buffer.pin_wdata[24] straight to wd_in[24] of u_buffer.u_bank2_lo's
+macro. That path has no cell between register and macro pin, so the ECO's
+hold step, which slows combinational cells, cannot lengthen it (it swapped
+one cell elsewhere); a larger hold margin at macro inputs in the clock tree
+or global route repair would. The margin passes, but by 58 fs.
+
 Not run on R17: the other sign-off checks, the own checks on the final
-netlist, the shift power run and the hand-off. Hold at the fast corner has
-+0.1 ps in the ECO's report, less than R16's +0.8 ps; the ECO's hold step
-swapped one cell and could do no more within its 40 ps setup margin.
+netlist, the shift power run and the hand-off.

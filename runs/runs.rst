@@ -468,10 +468,10 @@ measures them has run.
      - not run
      - Registers that synthesis removed, and the rtl check on the synthesized netlist (N5)
    * - R17
-     - trial: make final in the working build folder with the RTL of c6c90ac; rtl and equiv on its routed database pass
-     - +20.1 after the ECO (flow's extraction; -21.6 routed)
+     - trial: make final in the working build folder with the RTL of c6c90ac; rtl and equiv on its routed database pass, slack on its final database passes (102 of 102)
+     - +20.1 after the ECO (flow's extraction; -21.6 routed); sign-off +14.9 (capture), +20.2 (func)
      - 0
-     - +0.1 at the fast corner (flow's extraction in the ECO)
+     - +0.1 at the fast corner (flow's extraction in the ECO); sign-off +0.058 at FF
      - 0
      - 0 router violations
      - 31,641 (57%) with the macros

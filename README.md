@@ -87,8 +87,9 @@ ECO reads the constraints after the parasitics (E14 record).
 A trial layout of the new RTL, R17, routed with 0 violations in 2 h 05 and
 closes in the flow's own reports (setup +20.1 ps at SS and hold +0.1 ps at
 FF after the threshold-flavour ECO, against R16's +20.0 and +0.8 ps). The
-sign-off's rtl and equiv checks pass on its routed database. It is not a
-run of record and was not signed off (R17 record).
+sign-off's rtl and equiv checks pass on its routed database, and its slack
+check on the final database (102 of 102 items: setup +14.9 ps, hold
++0.058 ps). It is not a run of record and was not signed off (R17 record).
 
 Open:
 
@@ -98,8 +99,10 @@ Open:
   signoff/tte.toml --release` on that layout with nothing beside it, then
   `make handoff`.
 - Hold is met by a small margin: +0.78 ps at FF on one path of u_frag in
-  release 1.0, and +0.1 ps in R17's ECO report, where the ECO's hold step
-  could swap only one cell within its setup margin.
+  release 1.0, and +0.058 ps in R17's sign-off slack check, on a path from
+  the flip-flop u_buffer.pin_wdata[24] straight to a macro data pin, which
+  the ECO's hold step cannot lengthen. A larger hold margin at macro inputs
+  before routing is the fix to try.
 
 ## Use
 
