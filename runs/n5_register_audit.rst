@@ -104,8 +104,8 @@ the script wrote.
      - constant 0: one beat length has 6 bits, two 7
      - held at those widths
 
-Which register of these reached which differing register of S16 was not
-traced through points.txt. From the RTL: the read pipeline of u_readout
+Which register of these reached which differing register of S16 is traced
+below, from points.txt. From the RTL: the read pipeline of u_readout
 feeds its credit count and so buf_read_req, the bank requests and
 u_buffer.pin_ce; compare_background_q feeds check_bit_expected_q and
 check_byte_pattern_q; res_lo's bit 0 was a constant.
@@ -172,6 +172,69 @@ bit 100 of bank0_hi stuck at 0 and bit 218 of the context memory stuck at
 of 17) and the mutants caught 28 of 30 and 17 of 20 (1,190 s); the 5
 survivors are the 5 of the R15 record (numbers 9, 28, 92, 93 and 106 in
 this draw).
+
+Roots in the check's list
+-------------------------
+
+``scripts/trace_roots`` reads the RTL of release 1.0 (commit caf674c) down
+to bit-level gates with no register removed or merged, builds the graph of
+which register bits feed which, and reads S16's points.txt. A root is a
+group of RTL-only bits that no other RTL-only bit reaches. The script wrote
+runs/n5_root_trace.txt (Yosys 1 min 15 s, 1.8 GB).
+
+Followed along every path, the graph says little: 18,837 of the 24,380
+register bits form one loop, and only bit 0 of each wrapper's
+check_byte_pattern_q, whose load is constant, stands ahead of it. Followed
+only through RTL-only bits, so that a register the check did pair stops
+the walk, it gives 168 roots in 24 groups, and these are the removals that
+the audit lists:
+
+.. list-table:: Roots of S16's rtl failure, paths through RTL-only bits
+   :header-rows: 1
+
+   * - root
+     - target bits reached
+     - among them
+   * - u_readout read_q, read_qq and read_qqq (merged copies, a loop of three)
+     - 1,412
+     - u_buffer.pin_ce and pin_addr, ce_in of the 8 buffer macros, the low banks' read data registers
+   * - u_frag.header_mem, 8 constant bits
+     - 397
+     - w_word, decision_mem, r1_header, free_chunks
+   * - u_chunk.chunk_last_valid (equal to chunk_first_valid)
+     - 274
+     - free_map, chunk_first, chunk_last
+   * - compare_background_q of each wrapper type
+     - 240, 16, 42 and 47
+     - check_byte_pattern_q, check_bit_expected_q, bist_fail, bist_fbit
+   * - compare_wbit_q of each wrapper type
+     - 112, 14, 30 and 17
+     - check_bit_expected_q, bist_fail, bist_fbit
+   * - bit 0 of check_byte_pattern_q of each wrapper type
+     - 72, 7, 16 and 10
+     - the bit itself, bist_fail, bist_fbit
+   * - u_parse.s3_payload_start[1]
+     - 101
+     - header_mem of u_frag
+   * - u_realign.s1_meta, 21 bits
+     - 42
+     - al_meta, flush_meta
+   * - u_parse.s3_strip[1]
+     - 6
+     - res_lo[1]
+
+The smaller groups are res_lo bits 0, 2, 3 and 4, bit 20 of u_readout's
+out_meta, the wrappers' observe_q, bit 66 of nine decision_mem entries and
+one check_bit_expected_q bit. In that view no root reaches 34 bits, every
+one of them listed by the check as undecided: header_mem bits 136 to 141,
+u_lookup.index_q, u_readout.tag_eop_q and u_scrub.scrub_link_row[0].
+
+The fan-in cones are structural, so they can name a register that does not
+change the result. The 280 names only in the final netlist are not traced,
+and 276 of them are also flip-flop names of the RTL, so part of the 507
+RTL-only bits follow from pairs that the check could not make rather than
+from a removal. The trace was not repeated on the RTL of commit c6c90ac,
+on whose synthesized netlist the check passes (N5-B).
 
 What this does not cover
 ------------------------
