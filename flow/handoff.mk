@@ -21,7 +21,7 @@ HANDOFF_LOG = $(HANDOFF_DIR)/logs
 # wall time and peak memory of each step, in steps.txt
 handoff_time = /usr/bin/time -a -o $(HANDOFF_DIR)/steps.txt -f "$(1) %e s %M kB"
 
-.PHONY: handoff handoff-layout handoff-readback handoff-readback-bad
+.PHONY: handoff handoff-layout handoff-readback handoff-readback-bad handoff-figures
 
 # Each session holds the whole layout (up to 2.3 GB), so the steps run one
 # at a time even under make -j.
@@ -120,3 +120,20 @@ handoff-readback-bad: $(HANDOFF_DIR)/tte.v $(HANDOFF_READBACK)/tte_typical_witho
 	  HANDOFF_ARCS=$(HANDOFF_READBACK)/arcs_typical.txt HANDOFF_CLOCKS=$(HANDOFF_DIR)/sdc/tte_func_typical.sdc \
 	  $(HANDOFF_STA) flow/scripts/handoff_liberty.tcl | tee $(HANDOFF_LOG)/liberty_bad_arcs.log
 	grep -q "arc rx_valid core_clk rise setup of the design is missing from the view" $(HANDOFF_LOG)/liberty_bad_arcs.log
+
+# port margins and clock insertion delays of the integration notes, one sta
+# session for each mode and corner
+HANDOFF_FIGURES = $(HANDOFF_DIR)/figures
+
+handoff-figures: $(HANDOFF_VIEWS)
+	@mkdir -p $(HANDOFF_FIGURES)
+	@set -o pipefail; for mode in $(HANDOFF_MODES); do for corner in $(VIEW_CORNERS); do \
+	  $(HANDOFF_CHECK_ENV) CONSTRAINTS_DIR=$(abspath constraints) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+	    $(HANDOFF_STA) flow/scripts/handoff_figures.tcl > $(HANDOFF_FIGURES)/$${mode}_$$corner.txt || exit 1; \
+	  grep -q "^port $$mode $$corner tap_out min" $(HANDOFF_FIGURES)/$${mode}_$$corner.txt || \
+	    { echo "$(HANDOFF_FIGURES)/$${mode}_$$corner.txt is incomplete"; exit 1; }; \
+	done; done
+	@for corner in $(VIEW_CORNERS); do grep -q "^Clock tck" $(HANDOFF_FIGURES)/func_$$corner.txt || \
+	  { echo "$(HANDOFF_FIGURES)/func_$$corner.txt has no clock latency"; exit 1; }; done
+	@grep -h "^port\|^mean" $(HANDOFF_FIGURES)/*_*.txt > $(HANDOFF_FIGURES)/summary.txt
+	@cat $(HANDOFF_FIGURES)/summary.txt

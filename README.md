@@ -127,6 +127,7 @@ Verilog and KLayout, with the ASAP7 platform of the flow.
 | `make own-checks` | the project's own checks on the final layout, each with its failing case, side by side: placement, SLVT share, scan chain description and rules, reset check, scan shift simulation, scan capture simulation of the BIST multiplexers, BIST simulation, the RTL equivalence of the synthesized netlist and the register audit |
 | `make signoff` | the flow to GDS, then side by side `make own-checks`, `signoff run` in every mode, and power and IR drop again on the scan shift workload (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
 | `make handoff` | the hand-off views of the final layout in build/handoff, read back in plain sta |
+| `make handoff-figures` | the port margins and clock insertion delays of the integration notes, from the hand-off views, one sta session for each mode and corner |
 | `make picture` | the layout picture of the final layout |
 | `make bump-sources` | the power source points of the sign-off configuration, from the bumps over the power grid |
 
