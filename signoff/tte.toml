@@ -96,7 +96,7 @@ reason = "held from the acknowledge until the request falls, and taken by reg_cl
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_mbist.mbist_pass", "u_mbist.record_q"]
+from = ["u_mbist.mbist_pass", "u_mbist.g_record[*].record_q"]
 reason = "the BIST result stops moving when done is set, and the TAP captures it only once done has passed its synchronizer"
 
 # coverage
