@@ -231,18 +231,18 @@ module tte_bist_tb;
   // whether the model of macro m took the stuck bit, read from the flat netlist's macro instances
   function automatic bit planted(input int m);
     case (m)
-      0:  return dut.\u_buffer.u_bank0_lo.u_macro .stuck_here;
-      1:  return dut.\u_buffer.u_bank0_hi.u_macro .stuck_here;
-      2:  return dut.\u_buffer.u_bank1_lo.u_macro .stuck_here;
-      3:  return dut.\u_buffer.u_bank1_hi.u_macro .stuck_here;
-      4:  return dut.\u_buffer.u_bank2_lo.u_macro .stuck_here;
-      5:  return dut.\u_buffer.u_bank2_hi.u_macro .stuck_here;
-      6:  return dut.\u_buffer.u_bank3_lo.u_macro .stuck_here;
-      7:  return dut.\u_buffer.u_bank3_hi.u_macro .stuck_here;
-      8:  return dut.\u_lookup.u_way0.u_macro .stuck_here;
-      9:  return dut.\u_lookup.u_way1.u_macro .stuck_here;
-      10: return dut.\u_frag.u_context.u_macro .stuck_here;
-      default: return dut.\u_chunk.u_link.u_macro .stuck_here;
+      0:  return dut.\u_buffer.u_bank0_lo.u_macro .stuck_here[0];
+      1:  return dut.\u_buffer.u_bank0_hi.u_macro .stuck_here[0];
+      2:  return dut.\u_buffer.u_bank1_lo.u_macro .stuck_here[0];
+      3:  return dut.\u_buffer.u_bank1_hi.u_macro .stuck_here[0];
+      4:  return dut.\u_buffer.u_bank2_lo.u_macro .stuck_here[0];
+      5:  return dut.\u_buffer.u_bank2_hi.u_macro .stuck_here[0];
+      6:  return dut.\u_buffer.u_bank3_lo.u_macro .stuck_here[0];
+      7:  return dut.\u_buffer.u_bank3_hi.u_macro .stuck_here[0];
+      8:  return dut.\u_lookup.u_way0.u_macro .stuck_here[0];
+      9:  return dut.\u_lookup.u_way1.u_macro .stuck_here[0];
+      10: return dut.\u_frag.u_context.u_macro .stuck_here[0];
+      default: return dut.\u_chunk.u_link.u_macro .stuck_here[0];
     endcase
   endfunction
 
