@@ -485,3 +485,21 @@ measures them has run.
      - not run
      - not run
      - Trial layout of the release 1.1 RTL (R17)
+   * - R18
+     - make signoff --record on a clean clone of 5e0a337 with an empty build folder, to GDS and sign-off: SIGNOFF FAIL on crossings (stale BIST record names in the configuration) and clocks (port skew 47.2 ps at SS); own checks stopped at the BIST netlist test's compile
+     - +20.0 after the ECO (flow's extraction; -26.9 routed); sign-off +20.0 at SS
+     - 0
+     - +1.5 at the fast corner (flow's extraction in the ECO); sign-off +1.1 at FF
+     - 0
+     - 0 router violations; sign-off drc 3 of 3
+     - 16,899 cells, 57.2% with the macros
+     - Run of record R18 and its sign-off S18
+   * - E15
+     - the threshold-flavour ECO with the port register clock step, on a copy of R18's routed database: port registers from 47.2 to 32.2 ps off the core_clk mean with 2 clock buffer swaps
+     - +20.0 after the ECO (flow's extraction)
+     - 0
+     - +1.5 at the fast corner (flow's extraction)
+     - not run
+     - not run
+     - not run
+     - Port register clocks in the threshold-flavour ECO (E15)

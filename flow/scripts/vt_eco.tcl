@@ -7,9 +7,10 @@ suppress_message STA 1212
 # route at this size (E12). The three threshold flavours of a cell (R, L, SL)
 # share one footprint and one set of pin shapes and differ only in their
 # implant layers, so a swap between them leaves every wire as it is. This
-# stage repairs setup and slew by swapping cells to a faster flavour, and
-# hold by swapping cells on short paths to a slower one, on the extracted
-# routed layout. It then proves that no cell was added, removed or moved,
+# stage brings the port registers' clock arrivals near the mean by swapping
+# clock buffers, repairs setup and slew by swapping cells to a faster
+# flavour, and hold by swapping cells on short paths to a slower one, on the
+# extracted routed layout. It then proves that no cell was added, removed or moved,
 # that no connection changed, and that each changed cell kept its function
 # and size; applies the swaps to a fresh copy of the routed database; and
 # proves there that every routed net kept its wire. It stops otherwise.
@@ -140,6 +141,140 @@ foreach inst [$block getInsts] {
 
 
 report_modes "routed"
+
+# port register clocks
+# Sign-off holds the clock arrival of every core_clk port register within
+# 5% of the period of the mean arrival (45.45 ps), a bound that the tree
+# builder does not see: in R18 the core reset synchronizer's first stage
+# arrived 47.2 ps after the mean at SS. A port register further than 38 ps
+# from the mean at either corner has the buffers of its clock path swapped
+# to the next faster flavour (or the next slower one if it is early), from
+# the leaf upwards, until it is within 38 ps. The mean counts every
+# register, as the constraints' helper computes it.
+set port_skew_target 38
+proc port_registers {} {
+  set clock_pins {}
+  foreach end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 \
+                 -endpoint_path_count 1] {
+    set pin [$end pin]
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {[regexp {^(SDF|DFF)} [get_property $cell ref_name]] && [llength $clock_pin] == 1} {
+      dict set clock_pins [get_full_name $clock_pin] 1
+    }
+  }
+  foreach end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
+                 -endpoint_path_count 1] {
+    set start [lindex [[$end path] pins] 0]
+    if {![$start is_top_level_port] && [regexp {^(SDF|DFF)} [get_property [get_cells -of_objects $start] ref_name]]} {
+      dict set clock_pins [get_full_name $start] 1
+    }
+  }
+  return [dict keys $clock_pins]
+}
+
+# the distance in ps from the mean arrival at each corner, as {corner ps}
+proc arrival_offsets {pin_name means} {
+  sta::worst_slack_cmd max
+  set pin [get_pins $pin_name]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $times core_clk]} {
+    return {}
+  }
+  set offsets {}
+  dict for {corner time} [dict get $times core_clk] {
+    dict set offsets $corner [expr {1e12 * $time - [dict get $means $corner]}]
+  }
+  return $offsets
+}
+
+proc worst_offset {offsets} {
+  set worst 0.0
+  dict for {corner offset} $offsets {
+    if {abs($offset) > abs($worst)} {
+      set worst $offset
+    }
+  }
+  return $worst
+}
+
+proc clock_means {} {
+  set means {}
+  foreach corner {slow fast} {
+    dict set means $corner [mean_clock_arrival core_clk $corner]
+  }
+  return $means
+}
+
+# buffers and inverters of the clock path, leaf first
+proc clock_path_cells {pin_name} {
+  set cells {}
+  set net [get_nets -of_objects [get_pins $pin_name]]
+  while {1} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      break
+    }
+    set inst [get_cells -of_objects $driver]
+    if {![regexp {^(BUF|INV)} [get_property $inst ref_name]]} {
+      break
+    }
+    lappend cells $inst
+    set net [get_nets -of_objects [get_pins [get_full_name $inst]/A]]
+  }
+  return $cells
+}
+
+hold_at_speed_modes 0
+set port_pins [port_registers]
+set means [clock_means]
+set port_swaps 0
+set port_worst_before 0.0
+set port_worst_after 0.0
+foreach pin_name $port_pins {
+  set offsets [arrival_offsets $pin_name $means]
+  if {$offsets eq ""} {
+    continue
+  }
+  set worst [worst_offset $offsets]
+  if {abs($worst) > abs($port_worst_before)} {
+    set port_worst_before $worst
+  }
+  if {abs($worst) <= $port_skew_target} {
+    continue
+  }
+  # only the leaf and the two levels above it, which feed few registers
+  foreach inst [lrange [clock_path_cells $pin_name] 0 2] {
+    set other [other_flavour [get_property $inst ref_name] [expr {$worst > 0 ? "faster" : "slower"}]]
+    if {$other eq ""} {
+      continue
+    }
+    replace_cell $inst $other
+    incr port_swaps
+    puts "port clock: [get_full_name $inst] to [get_name $other] for $pin_name ([format %.1f $worst] ps)"
+    set means [clock_means]
+    set worst [worst_offset [arrival_offsets $pin_name $means]]
+    if {abs($worst) <= $port_skew_target} {
+      break
+    }
+  }
+}
+foreach pin_name $port_pins {
+  set offsets [arrival_offsets $pin_name $means]
+  if {$offsets ne ""} {
+    set worst [worst_offset $offsets]
+    if {abs($worst) > abs($port_worst_after)} {
+      set port_worst_after $worst
+    }
+  }
+}
+read_func_constraints
+puts $report [format "%-34s %d port registers, worst %.1f to %.1f ps from the mean, %d swaps" \
+  "port clocks under $port_skew_target ps" [llength $port_pins] $port_worst_before $port_worst_after $port_swaps]
+report_modes "after port clock swaps"
 
 # setup
 # Swaps only: no buffering, sizing, pin swap, cloning or removal, which

@@ -84,25 +84,41 @@ RTL (N5). The bench plants up to three stuck bits, which catches the two
 mutants that the change brought into the draw (N5). The threshold-flavour
 ECO reads the constraints after the parasitics (E14 record).
 
-A trial layout of the new RTL, R17, routed with 0 violations in 2 h 05 and
-closes in the flow's own reports (setup +20.1 ps at SS and hold +0.1 ps at
-FF after the threshold-flavour ECO, against R16's +20.0 and +0.8 ps). The
-sign-off's rtl and equiv checks pass on its routed database, and its slack
-check on the final database (102 of 102 items: setup +14.9 ps, hold
-+0.058 ps). It is not a run of record and was not signed off (R17 record).
+A trial layout of the new RTL, R17, routed with 0 violations and closed in
+the flow's own reports; the sign-off's rtl, equiv and slack checks pass on
+it (R17 record). The first run of record of the new RTL, R18 (a clean
+clone of 5e0a337 with an empty build folder, 4.5 hours to the sign-off's
+end), gives SIGNOFF FAIL on two checks, so it is not released (R18
+record). Every other check passes on it, rtl among them, with setup
++20.0 ps at SS and hold +1.1 ps at FF.
+
+- crossings: the sign-off configuration still named the BIST record as
+  u_mbist.record_q, which the RTL change split into one record for each
+  macro. The entry now names them, and the check passes on R18 with it.
+- clocks: the first stage of the core reset synchronizer is clocked
+  47.2 ps after the mean core_clk arrival at SS, over the port skew bound
+  of 45.45 ps. The threshold-flavour ECO now swaps the clock buffers of a
+  port register that lies more than 38 ps from the mean; on R18's routed
+  layout it takes the worst port register from 47.2 to 32.2 ps with two
+  swaps, in the flow's extraction (E15).
+- The own BIST simulation on the final netlist did not compile after the
+  memory models gained three planted faults; fixed, it passes on R18.
 
 Open:
 
 - Release 1.1 has no layout of record yet: one `make signoff
   SIGNOFF_FLAGS=--record` from a clean checkout with an empty build folder
-  (about 3.5 hours of flow and 2 of sign-off), then `signoff run
+  (about 3.3 hours of flow and 1.3 of sign-off in R18), then `signoff run
   signoff/tte.toml --release` on that layout with nothing beside it, then
-  `make handoff`.
-- Hold is met by a small margin: +0.78 ps at FF on one path of u_frag in
-  release 1.0, and +0.058 ps in R17's sign-off slack check, on a path from
-  the flip-flop u_buffer.pin_wdata[24] straight to a macro data pin, which
-  the ECO's hold step cannot lengthen. A larger hold margin at macro inputs
-  before routing is the fix to try.
+  `make handoff` and `make handoff-figures` for the integration notes.
+- The flow does not repeat exactly between build folders: R18 and R17
+  differ from the detailed placement on (one cell mirrored), at the same
+  thread counts.
+- Hold is met by a small margin: +0.78 ps at FF in release 1.0, +1.1 ps in
+  S18 (bist mode) and +0.058 ps in R17, on a path from the flip-flop
+  u_buffer.pin_wdata[24] straight to a macro data pin, which the ECO's hold
+  step cannot lengthen. A larger hold margin at macro inputs before
+  routing is the fix to try.
 
 ## Use
 
