@@ -34,8 +34,9 @@ Release 1.1 is in progress. Its RTL (commit c6c90ac) stores no constant
 and no copy that synthesis removes, and keeps the copies that each unit and
 memory wrapper holds for its own place; the sign-off's rtl check passes on
 its synthesized netlist (N5-B), as do the register audit and the own
-equivalence check. Its layout, its sign-off of record and its release run
-are not yet made, so the figures below are release 1.0's.
+equivalence check. Its first run of record, R18, failed the sign-off on
+two checks, whose causes are fixed but not yet rerun (Current work), so
+the figures below are release 1.0's.
 
 The RTL is frozen from commit 4476133, with two changes since, each for a
 reason from a sign-off report: commit 43f50e5 (design review L1) and
