@@ -55,6 +55,14 @@ the ECO equal R18's.
      - +20.0 ps, +1.5 ps
      - +20.0 ps, +1.5 ps
 
+The stage's failing case (the repair that also resizes one buffer, as
+``make vt-eco-bad`` runs it) still stops the stage on the same copy, after
+the port step, with "vt eco: 1 changes beyond flavour swaps" and no
+database written.
+
+A clean-clone CI run (.ci/run on 8615ba6, empty HOME) passed in 10 minutes
+beside these runs.
+
 Not run: the final stage and the sign-off's clocks check on this result.
 The step's figure is the flow's extraction, and the sign-off's port skew
 comes with the next run of record.
