@@ -40,7 +40,7 @@ ci-layout:
 	$(MAKE) $(CI_FLOW) place
 	$(MAKE) --jobs=4 --output-sync=target $(CI_FLOW) SIGNOFF_JOBS=10 \
 	  early xcheck xcheck-bad check-placement check-placement-bad scan-check scan-check-bad \
-	  register-audit register-audit-bad
+	  register-audit register-audit-bad layout-figures-bad
 
 lint:
 	verilator --lint-only -Wall -Wno-fatal --top-module tte $(RTL_FILES) tb/models/*.sv

@@ -21,7 +21,7 @@ HANDOFF_LOG = $(HANDOFF_DIR)/logs
 # wall time and peak memory of each step, in steps.txt
 handoff_time = /usr/bin/time -a -o $(HANDOFF_DIR)/steps.txt -f "$(1) %e s %M kB"
 
-.PHONY: handoff handoff-layout handoff-readback handoff-readback-bad handoff-figures
+.PHONY: handoff handoff-layout handoff-readback handoff-readback-bad handoff-figures layout-figures-bad
 
 # Each session holds the whole layout (up to 2.3 GB), so the steps run one
 # at a time even under make -j.
@@ -122,7 +122,8 @@ handoff-readback-bad: $(HANDOFF_DIR)/tte.v $(HANDOFF_READBACK)/tte_typical_witho
 	grep -q "arc rx_valid core_clk rise setup of the design is missing from the view" $(HANDOFF_LOG)/liberty_bad_arcs.log
 
 # port margins and clock insertion delays of the integration notes, one sta
-# session for each mode and corner
+# session for each mode and corner, and the outline, pins, wire lengths,
+# straps and obstructions from the final DEF and the abstract
 HANDOFF_FIGURES = $(HANDOFF_DIR)/figures
 
 handoff-figures: $(HANDOFF_VIEWS)
@@ -137,3 +138,11 @@ handoff-figures: $(HANDOFF_VIEWS)
 	  { echo "$(HANDOFF_FIGURES)/func_$$corner.txt has no clock latency"; exit 1; }; done
 	@grep -h "^port\|^mean" $(HANDOFF_FIGURES)/*_*.txt > $(HANDOFF_FIGURES)/summary.txt
 	@cat $(HANDOFF_FIGURES)/summary.txt
+	python3 scripts/layout_figures.py $(FLOW_BUILD_DIR)/6_final.def $(HANDOFF_DIR)/tte.lef > $(HANDOFF_FIGURES)/layout.txt
+	@cat $(HANDOFF_FIGURES)/layout.txt
+
+# the layout figures stop on a pin that stands off the die's edge
+layout-figures-bad:
+	@mkdir -p build
+	! python3 scripts/layout_figures.py tests/cases/layout_figures_off_edge.def /dev/null 2> build/layout_figures_bad.log
+	grep -q "pin tx_valid is not on an edge" build/layout_figures_bad.log

@@ -131,7 +131,7 @@ Verilog and KLayout, with the ASAP7 platform of the flow.
 | command | what it does |
 |---|---|
 | `make` | synthesis, floorplan, power grid and placement, the placement checks and the four-state reset check |
-| `make ci` | the test command: lint and `signoff run --only lock,design,bench,mutants,coverage` beside the flow through placement with scan stitching in build/ci (global placement without its timing-driven pass), then `signoff run --early` on that placed database beside the reset check, the placement and scan chain checks, the register audit and their failing cases |
+| `make ci` | the test command: lint and `signoff run --only lock,design,bench,mutants,coverage` beside the flow through placement with scan stitching in build/ci (global placement without its timing-driven pass), then `signoff run --early` on that placed database beside the reset check, the placement and scan chain checks, the register audit and their failing cases, and the failing case of the layout figures |
 | `make bench` | the testbench runs through signoff |
 | `make model` | the Murphi models of the reassembly protocol (outside CI; needs the Debian package rumur) |
 | `make grt`, `make route` | the flow up to global routing, and detailed routing from the saved global route (about 2 hours and 43 GB at 10 threads) |
@@ -144,7 +144,7 @@ Verilog and KLayout, with the ASAP7 platform of the flow.
 | `make own-checks` | the project's own checks on the final layout, each with its failing case, side by side: placement, SLVT share, scan chain description and rules, reset check, scan shift simulation, scan capture simulation of the BIST multiplexers, BIST simulation, the RTL equivalence of the synthesized netlist and the register audit |
 | `make signoff` | the flow to GDS, then side by side `make own-checks`, `signoff run` in every mode, and power and IR drop again on the scan shift workload (`SIGNOFF_FLAGS=--record` renews runs/signoff.csv) |
 | `make handoff` | the hand-off views of the final layout in build/handoff, read back in plain sta |
-| `make handoff-figures` | the port margins and clock insertion delays of the integration notes, from the hand-off views, one sta session for each mode and corner |
+| `make handoff-figures` | the figures of the integration notes: port margins and clock insertion delays from the hand-off views, one sta session for each mode and corner, and the outline, pins, signal wire length by layer, M8 and M9 straps and the abstract's obstructions from the final DEF and the abstract (`scripts/layout_figures.py`); `make layout-figures-bad` is the failing case of the latter, a pin off the die's edge |
 | `make picture` | the layout picture of the final layout |
 | `make bump-sources` | the power source points of the sign-off configuration, from the bumps over the power grid |
 
