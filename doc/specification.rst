@@ -684,17 +684,17 @@ of it at the start.
    ===============================  ==============  ===============================  =========
    figure                           first estimate  measured                         run
    ===============================  ==============  ===============================  =========
-   cells after synthesis            43,100          91,589                           R15
-   sequential cells                                 23,814                           R15
-   hold cells                       about 7,800     3,364                            R15
-   cells in the final netlist,      about 50,000    101,245                          R15
+   cells after synthesis            43,100          93,006                           R19
+   sequential cells                                 23,943                           R19
+   hold cells                       about 7,800     3,064                            R19
+   cells in the final netlist,      about 50,000    102,061                          R19
    without fill and taps
    cell area at the floorplan,      7,200 µm²       14,925 µm²                       P8
    scan cells counted
-   cell area in the final layout,                   16,883 µm²                       R15
+   cell area in the final layout,                   17,093 µm²                       R19
    taps counted
-   core                             284 × 142 µm    332.64 × 166.32 µm               R15
-   utilization                      54%             53.3% at the floorplan, 54%      P8, R15
+   core                             284 × 142 µm    332.64 × 166.32 µm               R19
+   utilization                      54%             53.3% at the floorplan, 55%      P8, R19
                                                     after placement, 57% final
    ===============================  ==============  ===============================  =========
 
@@ -808,29 +808,29 @@ stored bit is a scan flip-flop of 0.36 µm² with its share of a read
 multiplexer, and the sequential cells take 8,685 µm², 51% of the cell area of
 the final layout (R15).
 
-.. table:: Flip-flops by unit (final netlist of R15)
+.. table:: Flip-flops by unit (final netlist of R19)
 
    ==================  ==========  =================================================
    unit                flip-flops  largest stores
    ==================  ==========  =================================================
-   u_frag              5,721       decision queue 2,000, beat queue 1,052, header
+   u_frag              5,726       decision queue 2,000, beat queue 1,052, header
                                    queue 760
    u_ingress           5,281       delay line 4,208, decision entries 480
-   u_buffer            2,654       wrappers' read and compare registers 2,048, bank
+   u_buffer            2,751       wrappers' read and compare registers 2,048, bank
                                    write data 256
-   u_readout           2,414       output queue 1,431
+   u_readout           2,417       output queue 1,431
    u_scrub             1,407       creation ticks 1,024
    u_realign           1,198       four beat stages 1,024
    u_regs              998         counters 480, LOCAL_IP 256
    u_parse             985         header bytes of S0 and S1 328
-   u_lookup            952         way read and compare registers 256, key pipeline
+   u_lookup            971         way read and compare registers 256, key pipeline
    u_egress            864         skid buffer 568, tx register 282
-   u_chunk             536         free chunk map 256
+   u_chunk             541         free chunk map 256
    u_mbist             386         failure records 273
    u_tap               330         MBIST_STATUS 290, not scanned
    u_regport           82          held address, write and read data 74
    others              4           reset synchronizers 4
-   total               23,812
+   total               23,941
    ==================  ==========  =================================================
 
 Test
