@@ -8,26 +8,19 @@ terminated stream to the classifier on its east edge, and has its register
 port, TAP, clocks, resets and test controls on its south edge. The block is
 supplied only through its M9 straps, from bumps directly above it.
 
-The block is released as 1.0 but not signed off. Release 1.0 is run R16
-with its sign-off S16, in which every check passes except the sign-off's
-rtl check. That failure was first taken for a fault of the tool; it came
-from registers that synthesis removed as constants or merged (run N5), and
-the RTL after release 1.0 passes the check on its synthesized netlist. The
-views below are release 1.0's, until a layout of that RTL is signed off
-(see the README). R16 is
-the same layout as R15: the final netlists are equal byte for byte and the
-DEF files equal apart from their headers. ``make handoff`` built and read
-back every view of R15. Figures marked R15 come from R15's final database,
-and figures marked S15 from its sign-off. The pins of R15 are those of
-R14F, R13 and R12 (the pin sections of their DEF files compared line for
-line).
+The block is signed off as release 1.1: run R19 with its sign-off S19
+gives SIGNOFF PASS with nothing pending (see the README). ``make handoff``
+built and read back every view of R19. Figures marked R19 come from R19's
+final database, its DEF, its abstract and its hand-off views, and figures
+marked S19 from its sign-off. The pins of R19 are those of release 1.0
+(R16 and R15), compared pin by pin from the DEF files.
 
 Views
 =====
 
 ``make handoff`` writes the views of the final layout into build/handoff and
 reads them back in plain sta, stopping on an unmatched constraint or a port
-or arc missing from a view. On the R15 layout each view has 662 pins and
+or arc missing from a view. On the R19 layout each view has 662 pins and
 970 arcs.
 
 .. table:: Hand-off views
@@ -55,7 +48,10 @@ or arc missing from a view. On the R15 layout each view has 662 pins and
 The port budget reference register differs between corners, so the
 constraints come one file a corner. The timing models leave out the board
 driver that the block's own constraints assume, and their clock tree paths
-read 9 to 20 ps shorter at SS than the insertion delays given under Clocks.
+read 9 to 20 ps shorter at SS than the insertion delays given under Clocks
+(R19, rising edge: core_clk 296.6 and 430.5 ps against 305.6 and 441.2,
+reg_clk 132.1 and 144.3 against 149.0 and 164.5, tck 218.6 and 253.7
+against 227.6 and 264.5, least and most).
 
 Placement
 =========
@@ -63,7 +59,7 @@ Placement
 Outline
 -------
 
-.. table:: Outline (R15)
+.. table:: Outline (R19)
 
    ===================  ===========================================================
    figure               value
@@ -90,7 +86,7 @@ the bits of a bus are not in bit order and are interleaved with the other
 ports of the window, so the position of each bit must be taken from the
 abstract. The north edge has no pins.
 
-.. table:: West edge, M4 at x = 0 (R15)
+.. table:: West edge, M4 at x = 0 (R19)
 
    ========  ===  ====  ==================
    port      dir  bits  y (µm)
@@ -103,7 +99,7 @@ abstract. The north edge has no pins.
    rx_bytes  in   5     82.956 to 83.340
    ========  ===  ====  ==================
 
-.. table:: East edge, M4 at x = 336.96 µm (R15)
+.. table:: East edge, M4 at x = 336.96 µm (R19)
 
    ========  ===  ====  ==================
    port      dir  bits  y (µm)
@@ -117,7 +113,7 @@ abstract. The north edge has no pins.
    tx_bytes  out  5     79.020 to 79.404
    ========  ===  ====  ==================
 
-.. table:: South edge, M5 at y = 0 (R15)
+.. table:: South edge, M5 at y = 0 (R19)
 
    ==========  ===  ====  ==========================================
    port        dir  bits  x (µm)
@@ -152,8 +148,8 @@ micrometres of the edge.
 Keep-outs
 ---------
 
-The abstract obstructs M1 to M7 over the die from y = 0 to 169.331 µm (R15),
-and gives the M8 and M9 straps of VDD and VSS as pins. A strip of 1.31 µm along
+The abstract obstructs M1 to M7 over the die from y = 0 to 169.349 µm (R19),
+and gives the M8 and M9 straps of VDD and VSS as pins. A strip of 1.29 µm along
 the north edge is left open by the abstract, although no shape of the block
 lies in it. The chip should treat the whole outline as blocked on
 M1 to M9 and route nothing over the block. Pins are reached from outside the
@@ -162,19 +158,22 @@ outline on their own layer.
 Inside the block, signals are routed on M2 to M7, and M1 is used only within
 cells. Supply uses the M1 and M2 rails, M5, M8 and M9. The Pad layer is not
 used. The layout defines no blockages, so the obstruction of the abstract is
-the only keep-out that the chip sees.
+the only keep-out that the chip sees. The wire lengths below, the
+outline, the pins and the straps are those that ``make handoff-figures``
+prints from the final DEF and the abstract; the pins of R19 equal those of
+R16 and R15.
 
-.. table:: Signal wire length by layer (S15)
+.. table:: Signal wire length by layer (R19)
 
    =====  ==================
    layer  wire length (µm)
    =====  ==================
-   M2     156,136
-   M3     302,883
-   M4     217,325
-   M5     88,890
-   M6     166,574
-   M7     11,424
+   M2     154,460
+   M3     305,111
+   M4     217,254
+   M5     91,742
+   M6     161,497
+   M7     10,055
    =====  ==================
 
 Clocks and resets
@@ -184,33 +183,35 @@ core_clk (909 ps), reg_clk (4.0 ns) and tck (20 ns) are asynchronous to each
 other. Each clock port drives BUFx24 buffers at its pin (two for reg_clk),
 which root the block's own trees. The insertion delays below run from the port
 to the register and macro clock pins. The least and most values are for the
-rising edge on the R15 layout with the func constraints and the
+rising edge on the R19 layout with the func constraints and the
 BUFx4_ASAP7_75t_R driver that they assume, without on-chip variation derate,
-from an STA session of the final database and parasitics. The mean is taken
-over the registers on port paths, and it is the reference of every port
-budget.
+from an STA session of the hand-off netlist and parasitics
+(``make handoff-figures``). The mean is taken over the registers on port
+paths, and it is the reference of every port budget.
 
 .. table:: Clock insertion delay (ps)
 
    ========  ======  ======================  =================  ======================
-   clock     corner  least (R15)             mean at the port   most (R15)
-                                             registers (S15)
+   clock     corner  least (R19)             mean at the port   most (R19)
+                                             registers (R19)
    ========  ======  ======================  =================  ======================
-   core_clk  SS      304.0                   393.3              469.0
-   core_clk  TT      228.5                   297.1              355.3
-   core_clk  FF      185.1                   242.3              296.3
-   reg_clk   SS      141.3                   157.6              173.3
-   reg_clk   TT      102.6                   114.3              127.7
-   reg_clk   FF      81.3                    90.8               103.2
-   tck       SS      209.2                   234.7              280.4
-   tck       TT      158.1                   177.5              212.5
-   tck       FF      129.3                   145.3              175.2
+   core_clk  SS      305.6                   388.4              441.2
+   core_clk  TT      232.4                   293.7              340.0
+   core_clk  FF      189.9                   239.8              281.8
+   reg_clk   SS      149.0                   157.4              164.5
+   reg_clk   TT      108.5                   114.4              121.9
+   reg_clk   FF      86.1                    90.9               98.7
+   tck       SS      227.6                   243.9              264.5
+   tck       TT      171.7                   183.0              199.1
+   tck       FF      140.2                   148.9              162.2
    ========  ======  ======================  =================  ======================
 
-The least core_clk delay is at the clock pin of the macro u_buffer.u_bank0_lo,
-whose load comes from the typical-only view at every corner (an estimate). The
-most is at a flip-flop of the BIST compare registers of u_buffer at TT and FF
-and of the event counters of u_regs at SS.
+The least core_clk delay is at the flip-flop u_frag.w_word[22] at SS and TT,
+and at FF at the clock pin of the macro u_buffer.u_bank3_hi, whose load comes
+from the typical-only view at every corner (an estimate). The most is at a
+flip-flop of the BIST compare registers of u_buffer
+(u_buffer.u_bank1_hi.check_byte_pattern_q[15]) at every corner. The means
+equal the sign-off's clock arrivals of S19.
 
 core_rst_n, reg_rst_n and trst_n are active low. core_rst_n and reg_rst_n pass
 through two-flop synchronizers in every mode, and trst_n resets
@@ -274,29 +275,31 @@ BUFx4_ASAP7_75t_R, and every output drives 4 fF.
 
    ============================  ========  ===================  ============  ============  ========
    ports                         clock     outside the block    setup slack,  hold slack,   mode
-                                           (max)                SS (R15)      FF (R15)
+                                           (max)                SS (R19)      FF (R19)
    ============================  ========  ===================  ============  ============  ========
-   rx_valid, rx_sop, rx_eop,     core_clk  360 ps               141.8 ps      6.6 ps        func
+   rx_valid, rx_sop, rx_eop,     core_clk  360 ps               205.2 ps      1.5 ps        func
    rx_bytes, rx_data
-   rx_ready                      core_clk  360 ps               259.4 ps      114.3 ps      func
-   tx_valid, tx_sop, tx_eop,     core_clk  410 ps               195.1 ps      37.6 ps       func
+   rx_ready                      core_clk  360 ps               229.7 ps      123.7 ps      func
+   tx_valid, tx_sop, tx_eop,     core_clk  410 ps               216.3 ps      36.4 ps       func
    tx_bytes, tx_data, tx_meta
-   tx_ready                      core_clk  410 ps               28.4 ps       18.8 ps       func
-   reg_rst_n, reg_req, reg_we,   reg_clk   2.0 ns               1,642.5 ps    27.3 ps       func
+   tx_ready                      core_clk  410 ps               40.6 ps       17.6 ps       func
+   reg_rst_n, reg_req, reg_we,   reg_clk   2.0 ns               1,635.8 ps    24.2 ps       func
    reg_addr, reg_wdata
-   reg_ack, reg_rdata            reg_clk   2.0 ns               1,832.6 ps    41.0 ps       func
-   core_rst_n                    core_clk  454.5 ps             99.7 ps       38.7 ps       func
-   core_rst_n                    core_clk  454.5 ps             98.5 ps       39.4 ps       capture
-   test_mode, scan_en            core_clk  5.0 ns               4,056.0 ps    24.4 ps       shift
-   scan_in                       core_clk  5.0 ns               4,703.6 ps    1.7 ps        shift
-   scan_out                      core_clk  5.0 ns               4,698.1 ps    63.7 ps       shift
-   trst_n, tms, tdi              tck       10 ns                9,390.1 ps    26.0 ps       tap
-   tdo                           tck fall  10 ns                9,796.7 ps    69.2 ps       tap
+   reg_ack, reg_rdata            reg_clk   2.0 ns               1,822.0 ps    42.4 ps       func
+   core_rst_n                    core_clk  454.5 ps             122.1 ps      22.5 ps       func
+   core_rst_n                    core_clk  454.5 ps             122.2 ps      22.1 ps       capture
+   test_mode, scan_en            core_clk  5.0 ns               4,238.8 ps    17.4 ps       shift
+   scan_in                       core_clk  5.0 ns               4,711.5 ps    9.8 ps        shift
+   scan_out                      core_clk  5.0 ns               4,674.4 ps    77.1 ps       shift
+   trst_n, tms, tdi              tck       10 ns                9,534.6 ps    25.1 ps       tap
+   tdo                           tck fall  10 ns                9,832.2 ps    52.3 ps       tap
    ============================  ========  ===================  ============  ============  ========
 
-The margins come from an STA session of R15's final database and parasitics,
-one for each mode and corner, with the block's constraints read after the
-parasitics, as the sign-off reads them.
+The margins come from ``make handoff-figures``: an STA session of R19's
+hand-off netlist and parasitics for each mode and corner, with the block's
+constraints read after the parasitics, as the sign-off reads them. The
+hold margin of the ingress inputs, 1.5 ps at FF on rx_eop, is the block's
+worst hold slack in S19.
 
 With 27 ps of setup uncertainty, the block keeps 522 ps of the ingress cycle
 and 472 ps of the egress cycle. tx_ready is the tightest port, because it
@@ -308,8 +311,11 @@ The mean is a fair reference only while the port registers stand close to it.
 Sign-off requires each of them within 5% of the period of the mean (45.45 ps
 for core_clk). The synchronizers stay in the reset path in every mode (design
 review L1), so core_rst_n and reg_rst_n reach only the synchronizers' first
-stage. In S15 the largest distance from the mean is 30.5 ps at SS for
-core_clk in every at-speed mode, capture included.
+stage. In S19 the largest distance from the mean is 32.2 ps at SS for
+core_clk in every at-speed mode, capture included, at the first stage of
+the core reset synchronizer. The threshold-flavour ECO of the flow holds
+every port register of func mode within 38 ps of the mean by swapping the
+flavour of its clock buffers.
 
 Power
 =====
@@ -324,7 +330,7 @@ a pitch of 8 µm for each net. VDD and VSS alternate every 4 µm on M8 and M9.
 M8 runs east to west and M9 north to south. In the abstract the M8 and M9
 straps are pins, and the top connects to those of M9.
 
-.. table:: Supply straps (R15)
+.. table:: Supply straps (R19)
 
    =====  =====  ======  ========  ===============================  =================
    layer  net    straps  width     centres (µm)                     extent (µm)
@@ -362,18 +368,18 @@ cell pins, so it belongs wholly to the block's own grid. The drop in the
 package, the bumps and anything above M9 is outside this figure and must be
 held by the chip.
 
-.. table:: Power and static drop (S15, estimates)
+.. table:: Power and static drop (S19, estimates)
 
    ==========================  ========  =====================  =====================
    workload                    power     VDD drop               VSS drop
    ==========================  ========  =====================  =====================
-   traffic at 1.1 GHz, TT      88.8 mW   1.87% (13.1 mV)        2.24% (15.7 mV)
-   scan shift at 100 MHz, TT   44.3 mW   0.82%                  1.10%
+   traffic at 1.1 GHz, TT      89.7 mW   1.89% (13.2 mV)        2.24% (15.7 mV)
+   scan shift at 100 MHz, TT   44.7 mW   0.83%                  1.10%
    ==========================  ========  =====================  =====================
 
-Of the 88.8 mW, 64.2 mW is in the macros and 1.7 mW is leakage. The average
-supply current of one instance on the traffic workload is 127 mA, an average
-of 11.5 mA for each VDD bump. The scan shift figures come from the shift run
+Of the 89.7 mW, 64.2 mW is in the macros and 1.7 mW is leakage. The average
+supply current of one instance on the traffic workload is 128 mA, an average
+of 11.6 mA for each VDD bump. The scan shift figures come from the shift run
 of the same ``make signoff`` (power and drop checks alone, on the scan shift
 workload).
 
@@ -383,25 +389,25 @@ Test
 Scan
 ----
 
-Scan covers the 23,482 flip-flops of core_clk and reg_clk in eight chains,
-from scan_in[i] to scan_out[i]. Chains 3 and 7 hold 2,936 flip-flops and the
-others 2,935 (R15). Chain 3 runs core_clk, reg_clk and core_clk again, with the
+Scan covers the 23,611 flip-flops of core_clk and reg_clk in eight chains,
+from scan_in[i] to scan_out[i]. Chains 2, 5 and 7 hold 2,952 flip-flops and the
+others 2,951 (R19). Chain 3 runs core_clk, reg_clk and core_clk again, with the
 lockup latches scan_lockup_3_0 and scan_lockup_3_1 where it changes clock. The
 330 flip-flops of the TAP are not scanned. The order, ends and inversion count
 of every chain are given in the Scan chains document, which is generated from
-the R15 layout.
+the R19 layout.
 
 A shift runs with test_mode and scan_en high, trst_n low, and core_clk and
 reg_clk driven from one tester clock with a common edge. The shift mode is
-timed at 10 ns (100 MHz), and a full load takes 2,936 cycles. A bit leaves
+timed at 10 ns (100 MHz), and a full load takes 2,952 cycles. A bit leaves
 scan_out after as many cycles as its chain has flip-flops, inverted when the
-chain's inversion count is odd (chains 0 to 2 and 4 to 6 in R15), because the
+chain's inversion count is odd (chains 0, 1, 3, 4 and 6 in R19), because the
 scan flip-flops have only an inverted output. Hold is met in every mode in
-S15, with a worst slack of +0.78 ps at FF in shift mode.
+S19, with a worst slack of +1.5 ps at FF in shift mode.
 
 A capture runs with scan_en low and test_mode high. The capture mode times it
-at speed, and S15 meets setup in that mode at every corner (+20.0 ps at
-SS). The project's own simulations of the final netlist (R15) shift 3,008
+at speed, and S19 meets setup in that mode at every corner (+20.0 ps at
+SS). The project's own simulations of the final netlist (R19) shift 3,024
 cycles through all eight chains, and capture with one cycle of the 100 MHz
 tester clock and reg_clk held low. At-speed capture has therefore
 been timed but not simulated.
@@ -431,9 +437,9 @@ the BIST).
    ===========================================================  ======  ==========================
    march engine, from START in the core domain to DONE          23,045  Specification (Memory
                                                                         BIST)
-   through the TAP, Update-DR of START to the first Capture-DR  23,180  S15, bench on RTL
+   through the TAP, Update-DR of START to the first Capture-DR  23,180  S19, bench on RTL
    that reads DONE
-   the same on the final netlist                                23,114  R15, project's BIST
+   the same on the final netlist                                23,114  R19, project's BIST
                                                                         simulation
    limit                                                        30,000  Specification
    ===========================================================  ======  ==========================
@@ -441,7 +447,7 @@ the BIST).
 A run through the TAP takes about 21 µs at 1.1 GHz. Every instance answers
 IDCODE with 0x17E5_A0FB. tdo is driven low outside Shift-IR and Shift-DR,
 so the four TAPs must be chained or selected and never joined directly. The
-bist mode meets setup and hold at every corner in S15.
+bist mode meets setup and hold at every corner in S19.
 
 Estimates
 =========
@@ -452,7 +458,7 @@ derate each way. The figures below rest on that view and are estimates:
 * the power and static drop under Power, which also rest on the macro power
   that the Specification assumes,
 * every slack of a path to or from a macro pin, in every mode,
-* the least core_clk insertion delay, at the clock pin of a buffer macro.
+* the least core_clk insertion delay at FF, at the clock pin of a buffer macro.
 
 No port path passes a macro, so the port budgets and their margins do not
 rest on that view.
