@@ -503,3 +503,21 @@ measures them has run.
      - not run
      - not run
      - Port register clocks in the threshold-flavour ECO (E15)
+   * - R19
+     - make signoff on a clean clone of 4ee8ab1 with an empty build folder, to GDS and the own checks; sign-off S19 (--record) by hand on that layout: SIGNOFF PASS, 28 checks passed, nothing pending; release 1.1
+     - +20.0 after the ECO (flow's extraction; -26.9 routed); sign-off +20.0 at SS
+     - 0
+     - +1.5 at the fast corner (flow's extraction in the ECO); sign-off +1.5 at FF
+     - 0
+     - 0 router violations; sign-off drc 3 of 3
+     - 16,899 cells, 57.2% with the macros
+     - Run of record R19 and its sign-off S19
+   * - REL19
+     - signoff run --release on R19 after S19, with the renewed runs/signoff.csv; not ended at this commit
+     - (as S19)
+     - (as S19)
+     - (as S19)
+     - (as S19)
+     - (as S19)
+     - (as R19)
+     - Run of record R19 and its sign-off S19

@@ -11,32 +11,51 @@ in ASAP7 at 1.1 GHz (core_clk 909 ps) with 12 SRAM macros, scan and a memory
 BIST run through an IEEE 1149.1 TAP. The chip places it four times, once in
 each receive slice.
 
-![layout of run R15, the same layout as R16: macros in purple, cell rows, pins by edge, M8 and M9 straps of VDD (red) and VSS (blue)](runs/r15_layout.png)
+![layout of run R19: macros in purple, cell rows, pins by edge, M8 and M9 straps of VDD (red) and VSS (blue)](runs/r19_layout.png)
 
-The design is **not signed off**. It is released as **1.0**, which the
-sign-off leaves open on its rtl check.
+The design is **signed off** as release **1.1**: its sign-off of record
+gives SIGNOFF PASS with nothing pending.
 
-Release 1.0 is the layout of run R16 at commit caf674c: RTL, constraints,
-flow scripts and sign-off configuration. R16 and its sign-off S16 are one
-`make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=10` on a clean clone of
-that commit with an empty build folder, from synthesis to GDS, the own
-checks, the sign-off in every mode and the shift power run (R16 record).
-S16 gives SIGNOFF OPEN: every check passes except rtl. Release 1.0 listed
-that failure as a fault of the tool. It was not one: the RTL of release 1.0
-held registers that never vary or copy another register, which synthesis
-removed or merged, so the netlist had no register to compare them with
-(design review L2, run N5). The release run of 1.0 (REL15 on R15's layout)
-failed on the same check and was stopped after 66 minutes; it had passed
-the 21 other checks that it reached. R16 is the same layout as R15, whose
-figures the documents give.
+Release 1.1 is the layout of run R19 at commit 4ee8ab1: RTL, constraints,
+flow scripts and sign-off configuration. R19 is one `make signoff` on a
+clean clone of that commit with an empty build folder, from synthesis to
+GDS, the own checks and the shift power run, and its sign-off S19 is
+`signoff run signoff/tte.toml --record` on that layout (R19 record). S19
+gives SIGNOFF PASS: 28 checks passed, and frozen, antenna, rebuilt,
+levels, faults and record had nothing to judge. runs/signoff.csv holds
+S19's figures. The release run (`signoff run signoff/tte.toml --release`)
+on the same layout, REL19, had not ended at this commit (R19 record).
 
-Release 1.1 is in progress. Its RTL (commit c6c90ac) stores no constant
-and no copy that synthesis removes, and keeps the copies that each unit and
-memory wrapper holds for its own place; the sign-off's rtl check passes on
-its synthesized netlist (N5-B), as do the register audit and the own
-equivalence check. Its first run of record, R18, failed the sign-off on
-two checks, whose causes are fixed but not yet rerun (Current work), so
-the figures below are release 1.0's.
+What changed from release 1.0 (R16 at caf674c, SIGNOFF OPEN on the rtl
+check alone):
+
+- RTL (commit c6c90ac, design review L2): no register holds a constant or
+  a copy that synthesis removes, so the sign-off's rtl check, which failed
+  in S16 on 2,298 registers, passes (7 of 7 items). No function and no
+  port changed.
+- Bench: the memory models plant up to three stuck bits (83e4ad7).
+- Sign-off configuration: the BIST records' crossing names follow the RTL
+  (7263434).
+- Flow: the threshold-flavour ECO reads the constraints after the
+  parasitics (E14) and swaps the clock buffers of a port register more
+  than 38 ps from the core_clk mean (E15); the port skew at SS went from
+  47.2 ps in R18 to 32.2 ps in S19, under the bound of 45.45 ps.
+- Own checks: the register audit (N5); the BIST netlist test reads the
+  models' planted faults as an array (0f55bac).
+
+| figure | release 1.1 (R19, S19) | release 1.0 (R16, S16) |
+|---|---|---|
+| sign-off verdict | SIGNOFF PASS, nothing pending | SIGNOFF OPEN, rtl pending |
+| cells after synthesis (sign-off count) | 92,994 | 91,577 |
+| flip-flops | 23,941 | 23,812 |
+| placed cells | 102,061 | 101,245 |
+| cell area | 16,898.7 um2 | 16,688.1 um2 |
+| worst setup, every mode and corner | +20.0 ps at SS | +20.0 ps at SS |
+| worst hold, every mode and corner | +1.5 ps at FF | +0.78 ps at FF |
+| port skew, core_clk at SS | 32.2 ps | 30.5 ps |
+| power, traffic and scan shift (estimates) | 89.7 mW and 44.7 mW | 88.8 mW and 44.3 mW |
+
+Release 1.0 (commit caf674c) stays named and buildable.
 
 The RTL is frozen from commit 4476133, with two changes since, each for a
 reason from a sign-off report: commit 43f50e5 (design review L1) and
@@ -49,27 +68,27 @@ commit c6c90ac (design review L2).
 | unfragmented latency | constant, at most 18 cycles | 15 cycles, constant in every run | bench on RTL, 4476133 |
 | header rate | one 64-byte packet every 2 cycles | 2.00 cycles per header | bench workload run, 4476133 |
 | fragment rate | one fragment every 2 cycles while readout runs | 2.00 cycles per fragment | bench workload run, 4476133 |
-| BIST length | under 30,000 core_clk cycles | 23,180 through the TAP | bench bist run, S16 |
+| BIST length | under 30,000 core_clk cycles | 23,180 through the TAP | bench bist run, S19 |
 | BIST diagnosis | macro, address and bit of a failing cell | reported for one macro and for every macro | bench, 4476133 |
-| bench | every run passes, on RTL and netlists | 17 of 17 bench items; 24 of 24 on the synthesized and final netlists | S16, caf674c |
-| coverage | 90% of lines and of branches | passed, one written exclusion | S16, caf674c |
-| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 17 of 20; 5 survivors, traced by hand to outputs they cannot change (R15 record) | S16, caf674c |
-| outline | die at most 57,500 um2 | 336.96 x 170.64 um (57,499 um2) | R16 |
-| utilization | 54% at the start | 54% after placement, 57% final | R16 |
-| core_clk setup, every at-speed mode | no negative slack at any corner | met in every mode and corner (102 of 102 slack items): worst +20.0 ps at SS | S16, caf674c |
-| hold, every mode and corner | no negative slack | met: worst +0.78 ps at FF in every mode (u_frag.header_mem[2][112] to r1_header[112]), +2.7 ps at TT, +5.3 ps at SS | S16, caf674c |
-| clock pin slew | 60 ps at the typical corner | 48.1 ps at TT in every mode, 0 of 23,814 clock pins over | S16, caf674c |
-| port skew | 45.45 ps | 30.5 ps at SS for core_clk in every at-speed mode | S16, caf674c |
-| signal slew | 320 ps | met in every mode and corner: worst 271.7 ps at SS and 256.8 ps at TT (S14F: 1,769 pins over) | S16, caf674c |
-| routing, DRC, LVS | no overflow, no DRC, LVS clean | no overflow, 0 router violations; routing 6 of 6 (0 of 102,337 nets open, 0 shorts); DRC 3 of 3 and LVS 7 of 7 passed | S16, caf674c |
-| SLVT share | at most 35% of cells | 5.3% of 101,245 cells | R16 |
-| cells | sign-off ceiling 1.5 x 100,000 after synthesis | 91,589 after synthesis (91,577 by the sign-off's count), 101,245 final | R16, S16 |
-| static IR drop | 3% per rail, worse of traffic and scan shift | traffic 1.87% VDD, 2.24% VSS at 88.8 mW; scan shift 0.82% VDD, 1.10% VSS at 44.3 mW (estimates) | S16, caf674c |
-| clock-domain crossings | every crossing listed and passed | 15 of 15 items | S16, caf674c |
-| scan | eight chains within two flip-flops | 8 chains of 2,935 and 2,936 flip-flops, two lockup latches; shift simulation passes | S16 own checks |
-| scan capture of the BIST multiplexers | a multiplexer fault is caught | passes on the final netlist (5,760 capture bits), fails at exactly the broken bit | S16 own checks |
-| BIST on the final netlist | passes on good memories, reports a failing cell | 23,114 cycles; row 45, bit 21 reported by each of the 12 macros | S16 own checks |
-| rtl equivalence | the final netlist equals the RTL | release 1.0: failed (S16: 2,298 of 23,892 registers and 8 macro inputs), from registers that synthesis removed (L2). The RTL of c6c90ac passes the check on its synthesized netlist (7 of 7 items), and its register audit finds a flip-flop for each of its 23,926 register bits | S16, caf674c; N5-B, c6c90ac |
+| bench | every run passes, on RTL and netlists | 17 of 17 bench items; 24 of 24 on the synthesized and final netlists | S19, 4ee8ab1 |
+| coverage | 90% of lines and of branches | passed (99.7% of lines and of branches), one written exclusion | S19, 4ee8ab1 |
+| mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 17 of 20 | S19, 4ee8ab1 |
+| outline | die at most 57,500 um2 | 336.96 x 170.64 um (57,499 um2) | R19 |
+| utilization | 54% at the start | 55% after placement, 57% final | R19 |
+| core_clk setup, every at-speed mode | no negative slack at any corner | met in every mode and corner (102 of 102 slack items): worst +20.0 ps at SS | S19, 4ee8ab1 |
+| hold, every mode and corner | no negative slack | met: worst +1.5 ps at FF in func, shift, capture and tap (rx_eop to u_ingress.rxq_eop), +3.1 ps in bist, +9.5 ps at TT, +20.7 ps at SS | S19, 4ee8ab1 |
+| clock pin slew | 60 ps at the typical corner | 48.6 ps at TT in every mode, 0 of 23,943 clock pins over | S19, 4ee8ab1 |
+| port skew | 45.45 ps | 32.2 ps at SS for core_clk in every at-speed mode (u_core_reset_sync.stage1_q) | S19, 4ee8ab1 |
+| signal slew | 320 ps | met in every mode and corner: worst 277.3 ps at FF, 273.2 ps at SS and 267.9 ps at TT (S14F: 1,769 pins over) | S19, 4ee8ab1 |
+| routing, DRC, LVS | no overflow, no DRC, LVS clean | no overflow, 0 router violations; routing 6 of 6 (0 of 103,021 nets open, 0 shorts); DRC 3 of 3 and LVS 7 of 7 passed | S19, 4ee8ab1 |
+| SLVT share | at most 35% of cells | 5.8% of 102,061 cells | R19 |
+| cells | sign-off ceiling 1.5 x 100,000 after synthesis | 93,006 after synthesis (92,994 by the sign-off's count), 102,061 final | R19, S19 |
+| static IR drop | 3% per rail, worse of traffic and scan shift | traffic 1.89% VDD, 2.24% VSS at 89.7 mW; scan shift 0.83% VDD, 1.10% VSS at 44.7 mW (estimates) | S19, 4ee8ab1 |
+| clock-domain crossings | every crossing listed and passed | 15 of 15 items | S19, 4ee8ab1 |
+| scan | eight chains within two flip-flops | 8 chains of 2,951 and 2,952 flip-flops, two lockup latches; shift simulation passes (3,024 cycles) | R19 own checks |
+| scan capture of the BIST multiplexers | a multiplexer fault is caught | passes on the final netlist (5,760 capture bits), fails at exactly the broken bit | R19 own checks |
+| BIST on the final netlist | passes on good memories, reports a failing cell | 23,114 cycles; row 45, bit 21 reported by each of the 12 macros | R19 own checks |
+| rtl equivalence | the final netlist equals the RTL | rtl 7 of 7 items passed (323 of 323 outputs, 23,889 of 23,921 registers' next states proved, 1,570 of 1,570 macro inputs, 0 differences in 64 random runs); equiv 6 of 6 against the synthesized netlist; the register audit finds a flip-flop for each of 23,926 register bits. Release 1.0 failed rtl (S16: 2,298 of 23,892 registers) | S19, 4ee8ab1; R19 own checks |
 | CI time | about 20 minutes | 13.8 minutes on a clean clone of d8192b0 beside R17's final stage, with the register audit (CI4); 13.4 minutes on e5d2769 (CI3) | CI4, d8192b0 |
 
 Every slack, power and IR figure that involves the macros rests on the
@@ -77,49 +96,25 @@ fakeram views, which are typical-only, so these figures are estimates.
 
 ## Current work
 
-Release 1.1: the RTL no longer holds registers that synthesis removes
-(commit c6c90ac, design review L2). The register audit lists the 515
-register bits of release 1.0 that had no flip-flop, each with its reason,
-and the sign-off's rtl check passes on the synthesized netlist of the new
-RTL (N5). The bench plants up to three stuck bits, which catches the two
-mutants that the change brought into the draw (N5). The threshold-flavour
-ECO reads the constraints after the parasitics (E14 record).
-
-A trial layout of the new RTL, R17, routed with 0 violations and closed in
-the flow's own reports; the sign-off's rtl, equiv and slack checks pass on
-it (R17 record). The first run of record of the new RTL, R18 (a clean
-clone of 5e0a337 with an empty build folder, 4.5 hours to the sign-off's
-end), gives SIGNOFF FAIL on two checks, so it is not released (R18
-record). Every other check passes on it, rtl among them, with setup
-+20.0 ps at SS and hold +1.1 ps at FF.
-
-- crossings: the sign-off configuration still named the BIST record as
-  u_mbist.record_q, which the RTL change split into one record for each
-  macro. The entry now names them, and the check passes on R18 with it.
-- clocks: the first stage of the core reset synchronizer is clocked
-  47.2 ps after the mean core_clk arrival at SS, over the port skew bound
-  of 45.45 ps. The threshold-flavour ECO now swaps the clock buffers of a
-  port register that lies more than 38 ps from the mean; on R18's routed
-  layout it takes the worst port register from 47.2 to 32.2 ps with two
-  swaps, in the flow's extraction (E15).
-- The own BIST simulation on the final netlist did not compile after the
-  memory models gained three planted faults; fixed, it passes on R18.
+Release 1.1 is signed off (S19). Its release run, REL19, had not ended
+at this commit (R19 record).
 
 Open:
 
-- Release 1.1 has no layout of record yet: one `make signoff
-  SIGNOFF_FLAGS=--record` from a clean checkout with an empty build folder
-  (about 3.3 hours of flow and 1.3 of sign-off in R18), then `signoff run
-  signoff/tte.toml --release` on that layout with nothing beside it, then
-  `make handoff` and `make handoff-figures` for the integration notes.
-- The flow does not repeat exactly between build folders: R18 and R17
-  differ from the detailed placement on (one cell mirrored), at the same
-  thread counts.
-- Hold is met by a small margin: +0.78 ps at FF in release 1.0, +1.1 ps in
-  S18 (bist mode) and +0.058 ps in R17, on a path from the flip-flop
-  u_buffer.pin_wdata[24] straight to a macro data pin, which the ECO's hold
-  step cannot lengthen. A larger hold margin at macro inputs before
-  routing is the fix to try.
+- Hold is met by a small margin: +1.5 ps at FF in S19 on rx_eop to
+  u_ingress.rxq_eop (an input port path), +0.78 ps in release 1.0. A
+  larger hold margin at the fast corner before routing is the fix to try.
+- The port step of the threshold-flavour ECO measures 382 port registers,
+  those of the timed paths from inputs and to outputs in func mode; the
+  sign-off's clocks check counts 577 for core_clk. Its 38 ps target lies
+  7.45 ps under the bound for the difference. S19's worst is the
+  register that the step repaired (32.2 ps).
+- R19 repeated R18 up to the ECO (the same reports to global route and
+  the same violation counts in every detailed route pass), but R17 and R18
+  differed from the detailed placement on, at the same thread counts, so
+  the flow is not shown to repeat between build folders.
+- Register bits that nothing reads are not audited, and the context
+  memory's BIST record keeps address bits 7:6.
 
 ## Use
 
