@@ -42,7 +42,7 @@ How the run went
      - own checks and the shift power run (make)
    * - 22:19 to 23:54
      - sign-off S19, by hand, 10 cores
-   * - from 23:55
+   * - 23:55 to the end of the session
      - release run REL19, by hand, 14 cores (see below for two earlier
        starts)
 
@@ -148,8 +148,12 @@ started three times on R19's layout in the clone:
   after lock, design, size, structure, equiv, lvs, placement, bench,
   coverage and power had passed.
 - at 23:55 with 14 cores, alone once S19 had ended, on the new
-  runs/signoff.csv: not ended at this commit; its checks up to lvs had
-  passed by 00:14.
+  runs/signoff.csv: not ended when this record was written (00:53).
+  By then 20 checks had passed and none had failed: lock, design, size, structure, equiv, bench, coverage, lvs, gatesim, rtl, drc, mutants, crossings, power, placement, parasitics, electrical, grid, corners, slack. The
+  timing audit of the shift and tap modes was still running, and ir,
+  macros, clocks, sdc, constrained, exceptions, routing, goals and the
+  record comparison had not reported. It ends with the session, so the
+  release run has to be made again.
 
 Hand-off
 --------

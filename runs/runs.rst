@@ -513,7 +513,7 @@ measures them has run.
      - 16,899 cells, 57.2% with the macros
      - Run of record R19 and its sign-off S19
    * - REL19
-     - signoff run --release on R19 after S19, with the renewed runs/signoff.csv; not ended at this commit
+     - signoff run --release on R19 after S19, with the renewed runs/signoff.csv: 20 checks passed and none failed before the session ended; no verdict
      - (as S19)
      - (as S19)
      - (as S19)

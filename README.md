@@ -24,7 +24,8 @@ GDS, the own checks and the shift power run, and its sign-off S19 is
 gives SIGNOFF PASS: 28 checks passed, and frozen, antenna, rebuilt,
 levels, faults and record had nothing to judge. runs/signoff.csv holds
 S19's figures. The release run (`signoff run signoff/tte.toml --release`)
-on the same layout, REL19, had not ended at this commit (R19 record).
+on the same layout, REL19, passed its first 20 checks and had not ended
+when the session closed, so it has no verdict yet (R19 record).
 
 What changed from release 1.0 (R16 at caf674c, SIGNOFF OPEN on the rtl
 check alone):
@@ -96,8 +97,9 @@ fakeram views, which are typical-only, so these figures are estimates.
 
 ## Current work
 
-Release 1.1 is signed off (S19). Its release run, REL19, had not ended
-at this commit (R19 record).
+Release 1.1 is signed off (S19). Its release run, REL19, had no verdict
+when the session closed: it has to be run again on R19's layout, alone,
+with about 1.5 hours to spare (R19 record).
 
 Open:
 
