@@ -13,8 +13,9 @@ each receive slice.
 
 ![layout of run R19: macros in purple, cell rows, pins by edge, M8 and M9 straps of VDD (red) and VSS (blue)](runs/r19_layout.png)
 
-The design is **signed off** as release **1.1**: its sign-off of record
-gives SIGNOFF PASS with nothing pending.
+The design is **signed off**: the sign-off of record of release **1.1**
+gives SIGNOFF PASS with nothing pending. The release run of 1.1 has no
+verdict yet (below).
 
 Release 1.1 is the layout of run R19 at commit 4ee8ab1: RTL, constraints,
 flow scripts and sign-off configuration. R19 is one `make signoff` on a
