@@ -41,7 +41,7 @@ MBIST_CTRL
    =====  ========  ================================================
    0      START     1 runs the BIST, 0 stops it
    12:1   MASK      bit 1 + m set records failures of macro m
-   15:13  reserved  0
+   15:13  reserved  read as 0, writes ignored
    =====  ========  ================================================
 
 Capture-DR loads the current value and Update-DR writes the shifted value.

@@ -85,7 +85,11 @@ All egress outputs are driven by registers.
    ========  ===========================================================================
    rx_ready  0 during core reset and until INIT_DONE is set, and while BIST start is set
    tx_valid  0 during core reset
-   reg_ack   0 during register reset, and not raised during core reset or the sweep
+   reg_ack   0 during register reset. Not raised during core reset or the sweep, except
+             for an access that the core completed just before the reset, whose
+             acknowledge can arrive up to three reg_clk cycles after the reset takes
+             effect. Its write has been cleared by the reset, and its read data can be
+             stale.
    tdo       0 outside Shift-DR and Shift-IR
    scan_out  0 in the RTL
    ========  ===========================================================================
@@ -159,14 +163,17 @@ An access is a four-phase handshake on reg_clk:
 The request crosses to core_clk and the acknowledge crosses back through
 two-flop synchronizers, so an access takes several cycles of both clocks. It
 has no fixed length, and the master must wait for reg_ack. reg_ack rises only
-after INIT_DONE is set. A termination table access also waits while the BIST
+after INIT_DONE is set, except for an access that the core completed just
+before a core reset. Its acknowledge can arrive up to three reg_clk cycles
+after the reset takes effect, its write has been cleared by the reset, and its
+read data can be stale. A termination table access also waits while the BIST
 start bit is set.
 
 Register map
 ------------
 
 Registers are 32 bits wide at byte addresses. Other addresses read 0 and
-ignore writes.
+ignore writes. Bits outside the listed fields read 0 and ignore writes.
 
 .. table:: Registers
 

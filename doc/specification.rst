@@ -259,9 +259,9 @@ Aborting a datagram releases its context, and the fragment that caused the
 abort is not stored. The slot stays busy until the release has freed the
 datagram's stored chunks, and a fragment of any key that falls in the slot
 meanwhile is dropped as a collision. A fragment that arrives after the release
-has finished opens a new context. A first fragment that aborts on a free slot
-(oversize or no chunks) creates no context, so the slot stays free and no
-release reads its row.
+has finished opens a new context. A first fragment that aborts (oversize or
+no chunks), or is dropped as an overlap, on a free slot creates no context, so
+the slot stays free and no release reads its row.
 
 A fragment that arrives after its datagram has completed, such as a late
 duplicate, opens a new context as well. It is counted in FRAG_RX, and the
@@ -510,7 +510,9 @@ termination ways and of the link memory, one row a cycle, which takes 256
 cycles and a few more to finish. rx_ready stays low and register accesses are
 not acknowledged until the sweep has finished (INIT_DONE set), so that no write
 lands in a row that the sweep has yet to clear. A register access that is
-pending on the register side is held and served after the sweep.
+pending on the register side is held and served after the sweep. If MBIST_CTRL
+start is set when the reset ends, the BIST owns the macros from then on, so the
+sweep clears nothing, although INIT_DONE is still set after it.
 
 A core reset can start while the core side is serving a register access, after
 it has seen the request and before the register side has seen the acknowledge.
