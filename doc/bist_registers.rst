@@ -48,8 +48,9 @@ Capture-DR loads the current value and Update-DR writes the shifted value.
 START and MASK reach core_clk together through one synchronizer, and the
 engine runs while the synchronized START is 1. A run begins when the
 synchronized START rises, and begins again from the start when a core reset
-ends with START still 1. Clearing START stops the run, and the records and
-DONE are kept until the next start or core reset.
+ends with START still 1. Clearing START stops the run. DONE is kept until the
+next start or core reset, and PASS and the records until a later run sets
+DONE.
 
 MASK selects the macros whose failures are recorded and enter PASS. Every
 macro is exercised whatever the mask, because all macros share one BIST bus.
@@ -59,8 +60,13 @@ written again only to clear START, with the mask unchanged.
 MBIST_STATUS
 ============
 
-Capture-DR loads a snapshot of the status. While DONE is 0 the snapshot is all
-zero, because the records are only stable once the sequence has finished.
+Capture-DR loads a snapshot of the status. PASS and the records are loaded in
+the core_clk cycle that sets DONE and do not change until a later run sets
+DONE again. A core reset or a new start clears DONE but not the result, because
+the TAP sees DONE through a two-flop synchronizer and can still see it set for
+two tck edges after it has fallen. While the synchronized DONE is 0 the
+snapshot is all zero. A capture therefore returns either DONE 1 with the result
+of the last finished run, or all zero.
 
 .. table:: MBIST_STATUS (290 bits, read only)
 

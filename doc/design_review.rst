@@ -4,7 +4,8 @@ Dokoso-TTE design review
 
 Findings R1 to R13 come from the review of the architecture plan before
 design work, S1 to S4 from a second review, L1 from the sign-off of the
-first layout, and L2 from the rtl check of release 1.0. The fixes below are part of the
+first layout, L2 from the rtl check of release 1.0, and P1 to P3 from tests at
+the ports of release 1.1. The fixes below are part of the
 Specification. A bench run is named by its test plusarg (for example
 ``+test=reasm``), and a sign-off check by its name in the sign-off command.
 
@@ -194,3 +195,38 @@ Specification. A bench run is named by its test plusarg (for example
        read.
      - the project's register audit (``make register-audit``), sign-off
        ``rtl`` on the synthesized netlist (N5-B), ``make rtl-equiv``
+   * - P1
+     - A datagram whose UDP and tunnel headers continue past its offset-0
+       fragment (a 16-byte offset-0 payload ahead of a GENEVE option, or an
+       8-byte one ahead of a VXLAN header) left with bytes that lie in no
+       payload. Readout took the extra strip inside the first segment only,
+       and the offset-0 check compared the frame length, padding and
+       trailer included, with the strip.
+     - serious
+     - Readout carries the rest of the strip into the following segments,
+       and a segment that it covers sends no byte. The offset-0 fragment
+       must hold 16 bytes of payload. A datagram no longer than its strip
+       sends nothing and counts in REASM_DROP_MISS.
+     - bench ``reasm`` (split tunnel headers) and the random fragment
+       traffic of ``backpressure``, ``resets``, ``tap``, ``bist`` and
+       ``random``
+   * - P2
+     - One-beat fragments back to back overflowed the four-entry header
+       queue. A header that found it full was dropped and counted as a bad
+       length, and a datagram whose fragments came behind such a burst was
+       never sent.
+     - serious
+     - The intake queues 14 headers, and rx_ready falls while five or more
+       wait, which leaves room for the headers of every frame already
+       accepted. Only a header of bad length is dropped at the queue. An
+       assertion in the RTL fails any run in which a header finds no room.
+     - bench ``backpressure`` (cut one-beat fragments)
+   * - P3
+     - A core reset cleared the BIST pass bit and records in the edge that
+       cleared done, while the TAP still saw done for two tck edges, so a
+       capture of MBIST_STATUS could read DONE 1 and PASS 0 on good
+       memories.
+     - moderate
+     - The pass bit and a copy of each record load only in the cycle that
+       sets done and are kept through a core reset or a new start.
+     - bench ``bist`` (status across a core reset)

@@ -142,9 +142,11 @@ A packet with any status other than TERMINATED leaves byte for byte as it was
 received, with the same byte count in its last beat. A terminated packet leaves
 as its bytes from the strip length to the end of the frame. A reassembled
 packet is the concatenation of its fragments' payloads in offset order,
-without the UDP and tunnel headers of the offset-0 fragment. It leaves with
-status TERMINATED, the reassembled bit set, and the tunnel type, entry and tag
-of the offset-0 fragment.
+without the datagram's UDP and tunnel headers, which begin in the offset-0
+fragment and can continue into later ones. It leaves with status TERMINATED,
+the reassembled bit set, and the tunnel type, entry and tag of the offset-0
+fragment. A datagram whose payloads end before its inner frame begins sends
+no byte.
 
 Register port
 =============
@@ -198,13 +200,13 @@ ignore writes. Bits outside the listed fields read 0 and ignore writes.
    0x114                       TOO_DEEP             RO      0            packets sent with status TOO_DEEP
    0x118                       FRAG_PASS            RO      0            packets sent with status FRAG_PASS
    0x11C                       FRAG_RX              RO      0            fragments accepted into a context
-   0x120                       REASM_DONE           RO      0            reassembled datagrams, counted when readout starts them
+   0x120                       REASM_DONE           RO      0            reassembled datagrams, counted when readout has read the last beat
    0x124                       FRAG_DROP_OVERLAP    RO      0            fragments dropped as overlaps
    0x128                       FRAG_DROP_BADLEN     RO      0            fragments dropped for a bad length
    0x12C                       FRAG_DROP_COLLISION  RO      0            fragments dropped for a busy slot
    0x130                       REASM_ABORT          RO      0            datagrams aborted, or discarded after truncation
    0x134                       REASM_TIMEOUT        RO      0            datagrams released on timeout
-   0x138                       REASM_DROP_MISS      RO      0            completed datagrams discarded for a termination miss
+   0x138                       REASM_DROP_MISS      RO      0            completed datagrams discarded for a termination miss or no inner frame
    0x800 + 4 × (256w + index)  TABLE                RW      swept to 0   termination entry of way w at row index
    ==========================  ===================  ======  ===========  ==========================================================
 

@@ -194,6 +194,8 @@ these cases:
 * the cycle after a cycle in which the reassembly intake held a fragment beat,
   so that each held cycle is taken back at the input and the delay line returns
   to its normal depth,
+* five or more fragment headers wait in the reassembly intake, from the next
+  cycle until fewer than five wait,
 * the initialization sweep after a core reset has not finished,
 * the memory BIST owns the macros (MBIST_CTRL start set), and
 * core reset.
@@ -227,6 +229,13 @@ bytes), both in wire order, and i (1 byte).
 
 Fragment processing
 -------------------
+
+Fragment headers reach the reassembly intake from the lookup, which never
+stalls, one a cycle at most, and are served one every two cycles. The intake
+queues up to 14 headers. rx_ready falls while five or more wait, and the
+headers of the at most ten frames already accepted by then still find room, so
+no header is lost for lack of room. A header of bad length (check 1) can be
+dropped as it arrives, and no other header is dropped at the queue.
 
 The context table has 64 slots. A new context starts with one open-ended hole,
 units 0 to 8191. Each fragment on the reassembly path is checked in this order:
@@ -267,10 +276,15 @@ A fragment that arrives after its datagram has completed, such as a late
 duplicate, opens a new context as well. It is counted in FRAG_RX, and the
 context ends by a timeout or an abort.
 
-Only the offset-0 fragment carries the UDP and tunnel headers. They are checked
-as for an unfragmented packet (port, I flag, GENEVE version and protocol type,
-strip within the window, frame longer than the strip), and the key of the
-fragment is looked up. A fragment that fails these checks records hit = 0.
+The UDP and tunnel headers of a datagram begin in its offset-0 fragment, and
+GENEVE options and the inner frame can continue into later fragments. The
+offset-0 fragment is checked as an unfragmented packet is (port, I flag,
+GENEVE version and protocol type, strip within the window), except that its
+payload must hold the UDP header and the first 8 bytes of the tunnel header
+(p ≥ 16) in place of a frame longer than the strip. The frame length, which
+can include padding or a trailer, is not compared with the strip. The key of
+the fragment is looked up, and a fragment that fails these checks records
+hit = 0.
 
 Drops and aborts
 ----------------
@@ -292,6 +306,8 @@ Drops and aborts
    timeout           context age reaches TIMEOUT                datagram released                REASM_TIMEOUT
    termination miss  offset-0 fragment recorded hit = 0         completed datagram discarded at  REASM_DROP_MISS
                                                                 readout
+   no inner frame    datagram length at most 8 bytes plus the   completed datagram discarded at  REASM_DROP_MISS
+                     tunnel header                              readout, no byte sent
    ================  =========================================  ===============================  ===================
 
 A fragment frame that ends before payload_start + p bytes is truncated. The
@@ -401,11 +417,16 @@ and links by then, because intake stores fragments in arrival order. Datagrams
 leave in completion order.
 
 Readout walks the chain from the datagram's head chunk and sends each fragment
-to the realigner as one segment with its header stripped. The first segment
-also loses the UDP header and the tunnel header. The packet is counted in
-REASM_DONE when readout takes it from the queue, and its bytes and tx_meta are
-given in the Interface document. A completed datagram whose offset-0 fragment
-recorded hit = 0 is discarded and counted in REASM_DROP_MISS.
+to the realigner as one segment with its header stripped. The datagram's
+first 8 bytes plus the tunnel header (the extra strip of the offset-0
+fragment) are stripped as well, from as many segments as they span, and a
+segment that they cover entirely sends no byte. The packet's bytes and
+tx_meta are given in the Interface document. A completed datagram whose
+offset-0 fragment recorded hit = 0, or that is marked for discard, is
+discarded when readout takes it from the queue. Any other datagram is counted
+when readout has read its last beat, in REASM_DONE, or in REASM_DROP_MISS if
+the strip covered all its bytes (no inner frame), in which case no byte
+of it is sent.
 
 A chunk is freed after its last beat has been read and its link has been read
 and captured, or when it is the datagram's last chunk. A chunk that is freed
@@ -501,9 +522,11 @@ Core reset
 A core reset loses all packets in flight. An egress beat that was shown but
 not taken is withdrawn, and tx_valid falls during the reset. All contexts,
 chunks, counters and configuration registers return to their reset values. The
-BIST engine stops and its records and done flag clear. If MBIST_CTRL start is
-still set when the reset ends, the BIST begins again from the start, so start
-must be cleared before the core reset that precedes traffic.
+BIST engine stops and its done flag clears. The pass bit and the records of
+the last finished run are kept, and MBIST_STATUS reads all zero once the TAP
+has seen done fall. If MBIST_CTRL start is still set when the reset ends, the
+BIST begins again from the start, so start must be cleared before the core
+reset that precedes traffic.
 
 After the reset ends, the initialization sweep writes zero to all rows of both
 termination ways and of the link memory, one row a cycle, which takes 256
@@ -541,7 +564,8 @@ TAP reset
 trst_n puts the TAP in Test-Logic-Reset. In that state, whether it is reached
 through trst_n or through tms, IDCODE is loaded into the instruction register
 and MBIST_CTRL is cleared. Clearing start stops a running BIST. The engine
-returns to idle and keeps its records and done flag until the next start.
+returns to idle and keeps its done flag until the next start, and its pass
+bit and records until a later run sets done.
 Traffic is not affected.
 
 Clocking and modes
@@ -605,8 +629,10 @@ All crossings go through ``tte_sync`` (two flip-flops without reset, stages
                                                    is high
    MBIST_CTRL start and mask  tck to core_clk      start and mask synchronized together, mask used as it
                                                    arrives and static while start is set
-   BIST done                  core_clk to tck      done synchronized, records stable while done is set and
-                                                   captured only then
+   BIST done                  core_clk to tck      done synchronized, pass bit and records loaded only in the
+                                                   cycle that sets done and kept through a core reset or a
+                                                   new start, captured only while the synchronized done is
+                                                   set
    core_rst_n, reg_rst_n      raw port to domain   two-flop synchronizer, in every mode
    trst_n                     raw port to TAP      asynchronous reset of the TAP flip-flops
    =========================  ===================  ==========================================================

@@ -98,6 +98,7 @@ package tte_ref;
     int           chunks;
     int           group;
     bit           late_truncation;
+    bit           release_unfinished;
 
     function new();
       meta = 0;
@@ -109,6 +110,7 @@ package tte_ref;
       chunks = 0;
       group = 0;
       late_truncation = 0;
+      release_unfinished = 0;
     endfunction
   endclass
 
@@ -565,8 +567,14 @@ package tte_ref;
       slot = slot_index(h.src, h.ident, local_index);
 
       // the outcome here hangs on release timing, so the stimulus must wait for the release
+      // or mark a fragment that comes too soon after the abort for the release to have finished
       if (releasing[slot]) begin
-        error($sformatf("stimulus: fragment %0d reaches slot %0d while it is released", frame.serial, slot));
+        if (!frame.release_unfinished) begin
+          error($sformatf("stimulus: fragment %0d reaches slot %0d while it is released", frame.serial, slot));
+          return;
+        end
+        counters[FRAG_DROP_COLLISION]++;
+        last_event = "collision with a release";
         return;
       end
       c = slots[slot];
@@ -653,10 +661,12 @@ package tte_ref;
       if (!h.mf) begin
         c.length = 8 * o + p;
       end
+      // The frame length is not compared with the strip, because options and the inner frame
+      // may continue in later fragments. The payload must hold the udp and tunnel base headers.
       if (o == 0) begin
         tunnel_check(h);
         c.first_hit = 0;
-        if (h.tunnel_ok && h.strip <= WINDOW && frame_length > h.strip) begin
+        if (h.tunnel_ok && h.strip <= WINDOW && p >= 16) begin
           c.first_hit = lookup(h, c.first_entry, c.first_tag);
           c.first_ttype = h.ttype;
           c.first_strip = 8 + h.tunnel_len;
@@ -703,6 +713,12 @@ package tte_ref;
         counters[REASM_DROP_MISS]++;
         pending_chunks += c.chunks;
         last_event = "datagram dropped at readout";
+        return;
+      end
+      if (c.length <= c.first_strip) begin
+        counters[REASM_DROP_MISS]++;
+        pending_chunks += c.chunks;
+        last_event = "datagram without an inner frame dropped at readout";
         return;
       end
       p = new();

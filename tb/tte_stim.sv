@@ -209,6 +209,38 @@ package tte_stim;
       return q;
     endfunction
 
+    // zero padding to the given frame length
+    function bytes_t pad(bytes_t data, input int length);
+      bytes_t q;
+      q = data;
+      while (q.size() < length) begin
+        q.push_back(8'h00);
+      end
+      return q;
+    endfunction
+
+    // count payload bytes from first, to place behind a frame
+    function bytes_t payload_bytes(datagram g, input int first, input int count);
+      bytes_t q;
+      for (int i = first; i < first + count && i < g.payload.size(); i++) begin
+        q.push_back(g.payload[i]);
+      end
+      return q;
+    endfunction
+
+    // fragment of 32 payload bytes at offset 4 units in a frame cut to one beat; the cut
+    // falls inside the destination, whose last two bytes then read as zero (192.168.0.0)
+    function bytes_t cut_fragment(input logic [31:0] src, input logic [15:0] ident);
+      header_desc d;
+      d = new();
+      d.dst = 32'hC0A8_0000;
+      d.src = src;
+      d.ident = ident;
+      d.mf = 1;
+      d.offset = 4;
+      return cut(ip_frame(d, random_bytes(32)), 32);
+    endfunction
+
     // an identification whose slot is free and not taken by this batch
     function void pick_slot(datagram g, ref bit busy[64]);
       while (busy[slot_of(g)] || model.slots[slot_of(g)] != null || model.slot_releasing(slot_of(g))) begin

@@ -198,12 +198,14 @@ module tte_tb;
   bit core_in_reset = 1;
   int core_reset_fall = 0;
   int core_reset_rise = 0;
+  realtime core_reset_fall_time = 0;
   bit reg_in_reset = 1;
   bit bist_active = 0;
 
   always @(negedge core_rst_n) begin
     core_in_reset = 1;
     core_reset_fall = core_cycle;
+    core_reset_fall_time = $realtime;
   end
 
   always @(posedge core_rst_n) begin
@@ -228,6 +230,7 @@ module tte_tb;
     tte_packet frame;
     int        gap;
     int        bubbles;
+    bytes_t    beyond;
   endclass
 
   rx_job     rx_queue[$];
@@ -294,7 +297,13 @@ module tte_tb;
     f = rx_active.frame;
     length = f.data.size();
     for (int i = 0; i < 32; i++) begin
-      data[8*i +: 8] = (32 * rx_beat + i < length) ? f.data[32 * rx_beat + i] : junk_rng.octet();
+      if (32 * rx_beat + i < length) begin
+        data[8*i +: 8] = f.data[32 * rx_beat + i];
+      end else if (32 * rx_beat + i - length < rx_active.beyond.size()) begin
+        data[8*i +: 8] = rx_active.beyond[32 * rx_beat + i - length];
+      end else begin
+        data[8*i +: 8] = junk_rng.octet();
+      end
     end
     rx_data <= data;
     rx_sop <= (rx_beat == 0);
@@ -366,6 +375,17 @@ module tte_tb;
     rx_queue[$].frame.late_truncation = 1;
   endfunction
 
+  // the last fragment sent lands in a slot that an abort just before it is still releasing
+  function automatic void mark_release_unfinished();
+    rx_queue[$].frame.release_unfinished = 1;
+  endfunction
+
+  // the last beat carries these bytes above rx_bytes in place of junk
+  function automatic void send_beyond(bytes_t data, bytes_t beyond);
+    send(data);
+    rx_queue[$].beyond = beyond;
+  endfunction
+
   task automatic wait_rx_idle();
     while (rx_queue.size() > 0 || rx_active != null) begin
       @(posedge core_clk);
@@ -414,11 +434,17 @@ module tte_tb;
   // egress monitor and scoreboard
   tte_packet tx_current;
   bit        tx_current_reasm = 0;
+  bit        tx_current_failed = 0;
+  bit        tx_skip = 0;
   int        tx_offset = 0;
   bit        tx_held = 0;
   logic [286:0] tx_held_value;
   int        tx_pass_seen = 0;
   int        tx_reasm_seen = 0;
+  int        tx_packet_bytes = 0;
+  bit        tx_packet_reasm = 0;
+  int        tx_reasm_bytes = -1;
+  int        tx_reasm_sent = 0;
 
   function automatic void check_latency(tte_packet p);
     int measured;
@@ -438,11 +464,40 @@ module tte_tb;
     end
   endfunction
 
+  // length on the wire, whatever the scoreboard expects
+  function automatic void count_beat();
+    if (tx_sop === 1'b1) begin
+      tx_packet_bytes = 0;
+      tx_packet_reasm = tx_meta[20];
+    end
+    tx_packet_bytes += (tx_eop === 1'b1 && tx_bytes != 0) ? int'(tx_bytes) : 32;
+    if (tx_eop === 1'b1 && tx_packet_reasm) begin
+      tx_reasm_bytes = tx_packet_bytes;
+      tx_reasm_sent++;
+    end
+  endfunction
+
+  // one error for each wrong packet, so that a wrong length does not flood the later ones
+  function automatic void packet_fail(input string text);
+    if (!tx_current_failed) begin
+      fail(text);
+    end
+    tx_current_failed = 1;
+  endfunction
+
   function automatic void take_beat();
     int remaining;
     int count;
     bit reasm;
     if (tx_current == null) begin
+      if (tx_skip && tx_sop !== 1'b1) begin
+        tx_skip = (tx_eop !== 1'b1);
+        return;
+      end
+      if (tx_skip) begin
+        fail("sop inside a packet whose length was wrong");
+      end
+      tx_skip = 0;
       if (!tx_sop) begin
         fail("tx beat without sop outside a packet");
         return;
@@ -451,50 +506,55 @@ module tte_tb;
       if (reasm) begin
         if (model.reasm_queue.size() == 0) begin
           fail($sformatf("unexpected reassembled packet, meta %06h", tx_meta));
+          tx_skip = (tx_eop !== 1'b1);
           return;
         end
         tx_current = model.reasm_queue.pop_front();
       end else begin
         if (model.pass_queue.size() == 0) begin
           fail($sformatf("unexpected packet, meta %06h", tx_meta));
+          tx_skip = (tx_eop !== 1'b1);
           return;
         end
         tx_current = model.pass_queue.pop_front();
         check_latency(tx_current);
       end
       tx_current_reasm = reasm;
+      tx_current_failed = 0;
       tx_offset = 0;
       if (tx_meta !== tx_current.meta) begin
-        fail($sformatf("packet %0d meta %06h, expected %06h", tx_current.serial, tx_meta, tx_current.meta));
+        packet_fail($sformatf("packet %0d meta %06h, expected %06h", tx_current.serial, tx_meta, tx_current.meta));
       end
     end else begin
       if (tx_sop) begin
-        fail($sformatf("sop inside packet %0d", tx_current.serial));
+        packet_fail($sformatf("sop inside packet %0d", tx_current.serial));
       end
       if (tx_meta !== 24'h0) begin
-        fail($sformatf("packet %0d meta %06h on a beat without sop", tx_current.serial, tx_meta));
+        packet_fail($sformatf("packet %0d meta %06h on a beat without sop", tx_current.serial, tx_meta));
       end
     end
 
     remaining = tx_current.data.size() - tx_offset;
     count = (remaining < 32) ? remaining : 32;
     if (tx_eop !== (remaining <= 32)) begin
-      fail($sformatf("packet %0d eop %0b at byte %0d of %0d", tx_current.serial, tx_eop, tx_offset,
-                     tx_current.data.size()));
+      packet_fail($sformatf("packet %0d eop %0b at byte %0d of %0d", tx_current.serial, tx_eop, tx_offset,
+                            tx_current.data.size()));
     end
     if (tx_bytes !== ((remaining <= 32) ? 5'(remaining % 32) : 5'd0)) begin
-      fail($sformatf("packet %0d tx_bytes %0d at byte %0d of %0d", tx_current.serial, tx_bytes, tx_offset,
-                     tx_current.data.size()));
+      packet_fail($sformatf("packet %0d tx_bytes %0d at byte %0d of %0d", tx_current.serial, tx_bytes, tx_offset,
+                            tx_current.data.size()));
     end
     for (int i = 0; i < count; i++) begin
       if (tx_data[8*i +: 8] !== tx_current.data[tx_offset + i]) begin
-        fail($sformatf("packet %0d byte %0d is %02h, expected %02h", tx_current.serial, tx_offset + i,
-                       tx_data[8*i +: 8], tx_current.data[tx_offset + i]));
+        packet_fail($sformatf("packet %0d byte %0d is %02h, expected %02h", tx_current.serial, tx_offset + i,
+                              tx_data[8*i +: 8], tx_current.data[tx_offset + i]));
         break;
       end
     end
+
+    // a packet ends at the expected eop or at its own, the beats after a missing eop are skipped
     tx_offset += 32;
-    if (remaining <= 32) begin
+    if (remaining <= 32 || tx_eop === 1'b1) begin
       if (tx_current_reasm) begin
         model.retire(tx_current);
         tx_reasm_seen++;
@@ -502,6 +562,7 @@ module tte_tb;
         tx_pass_seen++;
       end
       tx_current = null;
+      tx_skip = (tx_eop !== 1'b1);
     end
   endfunction
 
@@ -511,6 +572,7 @@ module tte_tb;
       tx_held = 0;
     end else if (core_in_reset || core_cycle < core_reset_rise + 2) begin
       tx_current = null;
+      tx_skip = 0;
       tx_held = 0;
       if (core_in_reset && core_cycle > core_reset_fall + 4) begin
         if (tx_valid !== 1'b0) begin
@@ -563,6 +625,7 @@ module tte_tb;
       end
 
       if (tx_valid === 1'b1 && tx_ready === 1'b1) begin
+        count_beat();
         take_beat();
       end
     end
@@ -814,6 +877,7 @@ module tte_tb;
     model.reset();
     wdata_hi_shadow = 0;
     tx_current = null;
+    tx_skip = 0;
   endtask
 
   task automatic core_reset(input int cycles);
@@ -917,6 +981,75 @@ module tte_tb;
     end
   endtask
 
+  // A case whose datagrams the design may lose waits a fixed time in place of a drain.
+  // The packets that the model still expects then are forgotten, and missing counts them.
+  task automatic wait_datagrams(input int cycles, output int missing);
+    tte_packet p;
+    wait_rx_idle();
+    wait_cycles(cycles);
+    missing = model.reasm_queue.size();
+    while (model.reasm_queue.size() > 0) begin
+      p = model.reasm_queue.pop_front();
+      model.retire(p);
+    end
+    model.settle();
+  endtask
+
+  task automatic expect_no_datagram(input string label, input int cycles);
+    int missing;
+    wait_datagrams(cycles, missing);
+    if (missing != 0) begin
+      fail($sformatf("%s: %0d reassembled packets not sent", label, missing));
+    end
+  endtask
+
+  // the reassembled packets on the wire since sent_before, -1 for none expected
+  task automatic expect_datagram(input string label, input int sent_before, input int length);
+    int sent;
+    int missing;
+    string result;
+    wait_datagrams(800, missing);
+    sent = tx_reasm_sent - sent_before;
+    result = (sent == 0) ? "no reassembled packet sent" :
+             $sformatf("%0d reassembled packets sent, the last of %0d bytes", sent, tx_reasm_bytes);
+    if (length < 0 && sent != 0) begin
+      fail($sformatf("%s: %s, expected none", label, result));
+    end else if (length >= 0 && (sent != 1 || tx_reasm_bytes != length)) begin
+      fail($sformatf("%s: %s, expected one of %0d bytes", label, result, length));
+    end
+  endtask
+
+  int cut_count = 0;
+  int cut_slot = -1;
+
+  // cut fragment in a slot of its own, or in the slot of the cut fragment sent just before it
+  function automatic void send_cut_fragment(ref bit busy[64], input bit same_slot);
+    logic [31:0] src;
+    logic [15:0] ident;
+    int slot;
+    cut_count++;
+    src = {8'd10, 8'd201, 8'(cut_count >> 8), 8'(cut_count)};
+    ident = 16'(cut_count);
+    slot = stim.slot_for(src, ident, 7);
+    if (same_slot) begin
+      while (slot != cut_slot) begin
+        ident = ident + 16'd1;
+        slot = stim.slot_for(src, ident, 7);
+      end
+    end else begin
+      while (busy[slot] || model.slots[slot] != null || model.slot_releasing(slot)) begin
+        ident = ident + 16'd1;
+        slot = stim.slot_for(src, ident, 7);
+      end
+    end
+    busy[slot] = 1;
+    cut_slot = slot;
+    send(stim.cut_fragment(src, ident));
+    if (same_slot) begin
+      mark_release_unfinished();
+    end
+  endfunction
+
   // TAP master
   typedef enum int {
     TLR, RTI, SEL_DR, CAP_DR, SHIFT_DR, EX1_DR, PAUSE_DR, EX2_DR, UPD_DR,
@@ -926,6 +1059,7 @@ module tte_tb;
   tap_state_e tap_state = TLR;
   int tap_update_cycle = 0;
   int tap_capture_cycle = 0;
+  realtime tap_capture_time = 0;
   bit tap_checks = 1;
 
   function automatic tap_state_e tap_next(input tap_state_e s, input bit m);
@@ -981,6 +1115,7 @@ module tte_tb;
       end
       if (tap_state == CAP_DR) begin
         tap_capture_cycle = core_cycle;
+        tap_capture_time = $realtime;
       end
       tap_state = tap_next(tap_state, tms);
       tap_done++;
@@ -1474,6 +1609,10 @@ module tte_tb;
     datagram fill[$];
     tunnel t;
     tunnel stranger;
+    tunnel geneve;
+    tunnel vxlan;
+    bytes_t frame;
+    int sent_before;
     int order[$];
     int sizes[$];
     bit busy[64];
@@ -2066,6 +2205,89 @@ module tte_tb;
     end
     check_counters("cut one-beat fragment");
     end_case("cut one-beat fragment inside a burst of bad lengths");
+
+    // These cases come last and wait a fixed time for their datagrams, because the design and
+    // the model may part from here on.
+
+    // offset-0 payload of the udp and tunnel base headers
+    begin_case();
+    mark_counters();
+    geneve = stim.pick_tunnel_to(local_ips[1], TUNNEL_GENEVE);
+    vxlan = stim.pick_tunnel_to(local_ips[1], TUNNEL_VXLAN);
+    g = stim.layered_datagram(geneve, 0, 5, 1, 80);
+    stim.plan_sizes(g, '{16, 84});
+    sent_before = tx_reasm_sent;
+    send(stim.pad(stim.piece(g, 0), 60));
+    send(stim.piece(g, 1));
+    expect_datagram("GENEVE option in the second fragment", sent_before, 80);
+    g = stim.new_datagram(vxlan, 100);
+    stim.plan_sizes(g, '{16, 100});
+    sent_before = tx_reasm_sent;
+    send_in_order(g, '{0, 1});
+    expect_datagram("VXLAN offset-0 frame as long as its strip", sent_before, 100);
+    for (int n = 0; n < 2; n++) begin
+      g = stim.layered_datagram(geneve, 0, 5, 5, 90);
+      stim.plan_sizes(g, '{16, 8, 102});
+      stim.order_of(g, n, order);
+      sent_before = tx_reasm_sent;
+      foreach (order[i]) begin
+        send(stim.pad(stim.piece(g, order[i]), 60));
+      end
+      expect_datagram($sformatf("GENEVE options over a whole middle fragment, order %0d", n), sent_before, 90);
+    end
+    expect_step("split tunnel header", REASM_DONE, 4);
+    expect_step("split tunnel header", REASM_DROP_MISS, 0);
+    end_case("tunnel header split across fragments");
+
+    // offset-0 payload of the udp header alone
+    begin_case();
+    mark_counters();
+    for (int n = 0; n < 2; n++) begin
+      g = stim.new_datagram(vxlan, 156);
+      stim.plan_sizes(g, '{8, 164});
+      frame = stim.piece(g, 0);
+      if (n == 0) begin
+        frame = {frame, stim.payload_bytes(g, 8, 24)};
+      end
+      sent_before = tx_reasm_sent;
+      send_beyond(frame, stim.payload_bytes(g, frame.size() - 34, 32));
+      send(stim.piece(g, 1));
+      expect_datagram((n == 0) ? "tunnel header in the trailer" : "tunnel header above rx_bytes", sent_before, -1);
+    end
+    expect_step("udp header only", REASM_DROP_MISS, 2);
+    expect_step("udp header only", REASM_DONE, 0);
+    expect_step("udp header only", TX_PKTS, 0);
+    end_case("offset-0 payload below 16 bytes misses");
+
+    // datagrams with no inner frame or a one-byte one
+    begin_case();
+    mark_counters();
+    for (int n = 0; n < 2; n++) begin
+      g = stim.layered_datagram(geneve, 0, 5, 1, 0);
+      stim.plan_sizes(g, '{16, 4});
+      sent_before = tx_reasm_sent;
+      send(stim.pad(stim.piece(g, n), 60));
+      send(stim.pad(stim.piece(g, 1 - n), 60));
+      expect_datagram($sformatf("inner frame empty, order %0d", n), sent_before, -1);
+    end
+    g = stim.layered_datagram(geneve, 0, 5, 1, 1);
+    stim.plan_sizes(g, '{16, 5});
+    sent_before = tx_reasm_sent;
+    send(stim.pad(stim.piece(g, 0), 60));
+    send(stim.pad(stim.piece(g, 1), 60));
+    expect_datagram("one-byte inner frame", sent_before, 1);
+    g = stim.layered_datagram(geneve, 0, 5, 5, 0);
+    sent_before = tx_reasm_sent;
+    send(stim.pad(stim.custom_fragment(g, 0, 16, 1), 60));
+    send(stim.pad(stim.custom_fragment(g, 2, 8, 0), 60));
+    expect_datagram("datagram ending inside the options", sent_before, -1);
+    expect_step("empty inner frame", REASM_DROP_MISS, 3);
+    expect_step("empty inner frame", REASM_DONE, 1);
+    expect_step("empty inner frame", TX_PKTS, 1);
+    expect_step("empty inner frame", TERMINATED, 1);
+    expect_idle("free count after empty inner frames");
+    check_counters("split tunnel header");
+    end_case("datagram without an inner frame");
   endtask
 
   task automatic test_timeout();
@@ -2253,10 +2475,12 @@ module tte_tb;
   task automatic test_backpressure();
     header_desc d;
     bit low_seen;
+    bit busy[64];
     datagram g;
     int order[$];
     int reasm_before;
     int pass_before;
+    int sent_before;
     watchdog_cycles = 150000;
     power_up();
     setup_tables(16, 2);
@@ -2411,6 +2635,76 @@ module tte_tb;
     hold_end = 0;
     check_counters("offsets");
     end_case("R6 tx_ready drop at every offset with register accesses");
+
+    // These cases come last and wait a fixed time for their datagrams, because the design and
+    // the model may part from here on. Each cut fragment opens a context and aborts it.
+
+    // cut one-beat fragments back to back
+    begin_case();
+    reg_write(ADDR_LOCAL_IP + 12'h1C, 32'hC0A8_0000);
+    reg_write(ADDR_LOCAL_VALID, 32'(model.local_valid | 8'h80));
+    mark_counters();
+    foreach (busy[i]) begin
+      busy[i] = 0;
+    end
+    for (int n = 0; n < 12; n++) begin
+      send_cut_fragment(busy, 0);
+    end
+    expect_no_datagram("twelve cut fragments", 800);
+    expect_step("twelve cut fragments", FRAG_RX, 12);
+    expect_step("twelve cut fragments", REASM_ABORT, 12);
+    expect_step("twelve cut fragments", FRAG_DROP_BADLEN, 0);
+    expect_idle("free count after twelve cut fragments");
+    check_counters("twelve cut fragments");
+    end_case("twelve cut one-beat fragments back to back");
+
+    // every fifth in the slot of the one before
+    begin_case();
+    mark_counters();
+    foreach (busy[i]) begin
+      busy[i] = 0;
+    end
+    for (int n = 0; n < 40; n++) begin
+      send_cut_fragment(busy, n % 5 == 4);
+    end
+    expect_no_datagram("forty cut fragments", 3000);
+    expect_step("forty cut fragments", FRAG_RX, 32);
+    expect_step("forty cut fragments", REASM_ABORT, 32);
+    expect_step("forty cut fragments", FRAG_DROP_COLLISION, 8);
+    expect_step("forty cut fragments", FRAG_DROP_BADLEN, 0);
+    expect_idle("free count after forty cut fragments");
+    check_counters("forty cut fragments");
+    end_case("forty cut one-beat fragments back to back");
+
+    // datagram fragments around a burst
+    begin_case();
+    for (int burst = 8; burst <= 12; burst += 2) begin
+      mark_counters();
+      foreach (busy[i]) begin
+        busy[i] = 0;
+      end
+      g = stim.new_datagram(stim.pick_tunnel(1), 86);
+      stim.plan_sizes(g, '{24, 24, 24, 30});
+      stim.pick_slot(g, busy);
+      sent_before = tx_reasm_sent;
+      send(stim.piece(g, 0));
+      for (int n = 0; n < burst; n++) begin
+        send_cut_fragment(busy, 0);
+      end
+      send_in_order(g, '{1, 2, 3});
+      expect_datagram($sformatf("datagram around %0d cut fragments", burst), sent_before, 86);
+      wait_cycles(400);
+      expect_step($sformatf("datagram around %0d cut fragments", burst), FRAG_RX, burst + 4);
+      expect_step($sformatf("datagram around %0d cut fragments", burst), REASM_ABORT, burst);
+      expect_step($sformatf("datagram around %0d cut fragments", burst), REASM_DONE, 1);
+      expect_idle($sformatf("free count after the datagram around %0d cut fragments", burst));
+      if (total_errors() != case_errors) begin
+        break;
+      end
+    end
+    reg_write(ADDR_LOCAL_VALID, 32'(model.local_valid & 8'h7F));
+    check_counters("datagram around cut fragments");
+    end_case("datagram around a burst of cut one-beat fragments");
   endtask
 
   task automatic test_regs();
@@ -3058,7 +3352,8 @@ module tte_tb;
 
   int bist_table_done = 0;
 
-  task automatic run_bist(input logic [11:0] mask, output logic [289:0] status, output int cycles);
+  task automatic run_bist(input logic [11:0] mask, output logic [289:0] status, output int cycles,
+                          input bit keep_mask = 0);
     logic [319:0] captured;
     logic [31:0] value;
     int start;
@@ -3118,7 +3413,7 @@ module tte_tb;
       fail("table access served while BIST was running");
     end
     tap_select(4'h8);
-    tap_dr(16, 0, captured);
+    tap_dr(16, {3'b000, keep_mask ? mask : 12'h000, 1'b0}, captured);
     if (captured[15:0] !== {3'b000, mask, 1'b1}) begin
       fail($sformatf("MBIST_CTRL %04h while running", captured[15:0]));
     end
@@ -3129,6 +3424,22 @@ module tte_tb;
     if (value[1] !== 1'b0) begin
       fail($sformatf("STATUS %08h with BIST still running", value));
     end
+  endtask
+
+  // DR scan of MBIST_STATUS with core_rst_n falling about lead_ns before its capture edge
+  task automatic status_across_reset(input int width, input real lead_ns, output logic [319:0] captured);
+    wait (tap_done == tap_posted);
+    @(posedge tck);
+
+    // posted at a rising edge of tck, the scan captures on the third rising edge after it
+    fork
+      tap_dr(width, 0, captured);
+      begin
+        #((60.0 - lead_ns) * 1ns);
+        core_reset(8);
+      end
+    join
+    $display("MBIST_STATUS captured %0.1f ns after core_rst_n fell", tap_capture_time - core_reset_fall_time);
   endtask
 
   task automatic test_bist(input bit stuck);
@@ -3149,7 +3460,11 @@ module tte_tb;
     int width;
     int background;
     int element;
-    watchdog_cycles = 200000;
+    int start;
+    bit restarted;
+    bit reported;
+    real since_reset;
+    watchdog_cycles = 300000;
     reg_timeout = 40000;
     power_up();
 
@@ -3202,6 +3517,76 @@ module tte_tb;
         fail($sformatf("STATUS %08h after the BIST was stopped", value));
       end
       end_case("table access held by the BIST and abandoned by a register reset");
+
+      // status capture just after a core reset
+      begin_case();
+      for (int n = 0; n < 3; n++) begin
+        wait_init();
+        run_bist(12'hFFF, status, cycles, 1);
+        if (status[1:0] !== 2'b11) begin
+          fail($sformatf("BIST done %b pass %b before the core reset", status[0], status[1]));
+        end
+        tap_select(4'h9);
+        tap_dr(2, 0, captured);
+        if (captured[1:0] !== 2'b11) begin
+          fail($sformatf("BIST done %b pass %b after START was cleared", captured[0], captured[1]));
+        end
+        status_across_reset(290, 21.0 + 8.0 * n, captured);
+        if (captured[289:0] !== 290'h3 && captured[289:0] !== 290'h0) begin
+          fail($sformatf("MBIST_STATUS %073h captured %0.1f ns after core_rst_n fell", captured[289:0],
+                         tap_capture_time - core_reset_fall_time));
+        end
+      end
+      wait_init();
+      tap_dr(290, 0, captured);
+      if (captured[289:0] !== 290'h0) begin
+        fail($sformatf("MBIST_STATUS %073h after a core reset", captured[289:0]));
+      end
+      end_case("MBIST_STATUS captured just after a core reset");
+
+      // The same reset with START set restarts the run. Only a capture within the done
+      // synchronizer delay of the reset may still show the old result.
+      begin_case();
+      tap_select(4'h8);
+      tap_dr(16, {3'b000, 12'hFFF, 1'b1}, captured);
+      start = tap_update_cycle;
+      bist_active = 1;
+      tap_select(4'h9);
+      captured = 0;
+      while (captured[0] !== 1'b1 && core_cycle - start < 2 * BIST_LIMIT) begin
+        tap_dr(2, 0, captured);
+      end
+      if (captured[1:0] !== 2'b11) begin
+        fail($sformatf("BIST done %b pass %b before the core reset", captured[0], captured[1]));
+      end
+      status_across_reset(2, 29.0, captured);
+      restarted = 0;
+      reported = 0;
+      forever begin
+        since_reset = tap_capture_time - core_reset_fall_time;
+        if (captured[1:0] === 2'b00) begin
+          restarted = 1;
+        end else if (captured[1:0] === 2'b11 && restarted) begin
+          break;
+        end else if ((captured[1:0] !== 2'b11 || since_reset > 100.0) && !reported) begin
+          fail($sformatf("MBIST_STATUS reads done %b pass %b %0.1f ns after the core reset", captured[0],
+                         captured[1], since_reset));
+          reported = 1;
+        end
+        if (core_cycle - core_reset_rise > 2 * BIST_LIMIT) begin
+          fail("BIST does not finish after the core reset");
+          break;
+        end
+        tap_dr(2, 0, captured);
+      end
+      tap_dr(290, 0, captured);
+      if (captured[289:0] !== 290'h3) begin
+        fail($sformatf("MBIST_STATUS %073h after the run that the core reset restarted", captured[289:0]));
+      end
+      tap_select(4'h8);
+      tap_dr(16, {3'b000, 12'hFFF, 1'b0}, captured);
+      bist_active = 0;
+      end_case("MBIST_STATUS polled across a core reset with START set");
     end else begin
       begin_case();
       // The models plant each fault (plusargs stuck, stuck2 and stuck3) in every
