@@ -386,7 +386,10 @@ module tte_parse
   end
 
   // stage 4: length check and status
-  // beat 4 is taken only for the frame length, since a strip may reach 160 bytes
+  // beat 4 is taken only for the frame length, since a strip may reach 160 bytes.
+  // a fragment is checked on its payload length instead, which must hold the udp
+  // header and 8 tunnel bytes. its options and inner frame may follow in later
+  // fragments, and its frame may carry padding or a trailer.
   logic       ended;
   logic [7:0] frame_length;
   logic       fits;
@@ -397,7 +400,8 @@ module tte_parse
   assign ended         = stage_ended[3] || (feed[3] && rxq_eop);
   assign frame_length  = length_next[3];
   assign fits          = {s3_strip, 2'b10} <= 10'(WINDOW_BYTES);
-  assign has_payload   = !ended || {2'b0, frame_length} > {s3_strip, 2'b10};
+  assign has_payload   = s3_fragment ? s3_payload_length >= 16'd16
+                                     : !ended || {2'b0, frame_length} > {s3_strip, 2'b10};
   assign tunnel_checks = s3_udp && s3_tunnel && fits && has_payload;
   assign reassemble    = s3_ipv4 && s3_fragment && s3_udp && s3_local_hit;
 

@@ -86,14 +86,23 @@ module tte_readout (
   end
 
   // events
+  // a hit job counts when its last beat is read, any other job when it is taken.
+  // a miss is not taken in the cycle in which a fully stripped hit job counts its
+  // own miss, so that the two do not share one drop_miss pulse.
+  logic job_done;
+  logic job_void;
+  logic queue_miss;
+
+  assign queue_miss = !queue_discard[queue_read] && !queue_hit[queue_read];
+
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       ev_reasm_done      <= 1'b0;
       ev_reasm_drop_miss <= 1'b0;
       ro_abort_event     <= 1'b0;
     end else begin
-      ev_reasm_done      <= queue_take && !queue_discard[queue_read] && queue_hit[queue_read];
-      ev_reasm_drop_miss <= queue_take && !queue_discard[queue_read] && !queue_hit[queue_read];
+      ev_reasm_done      <= job_done;
+      ev_reasm_drop_miss <= job_void || (queue_take && queue_miss);
       ro_abort_event     <= queue_take && queue_discard[queue_read];
     end
   end
@@ -142,7 +151,7 @@ module tte_readout (
     end
   end
 
-  assign queue_take  = queue_count != 4'd0 && walk_free[dispatch];
+  assign queue_take  = queue_count != 4'd0 && walk_free[dispatch] && !(job_void && queue_miss);
   assign link_pick   = walk_want[link_prefer] ? link_prefer : !link_prefer;
   assign ro_link_req = walk_want[0] || walk_want[1];
   assign ro_link_row = walk_current[link_pick];
@@ -328,6 +337,7 @@ module tte_readout (
   logic [16:0] frame_end_in;
   logic [11:0] frame_beats_in;
   logic [8:0]  strip_in;
+  logic [7:0]  pass_in;
 
   assign desc_start     = buf_desc_data[6:0];
   assign desc_length    = buf_desc_data[22:7];
@@ -336,6 +346,16 @@ module tte_readout (
   assign frame_beats_in = 12'((18'(frame_end_in) + 18'd31) >> 5);
   assign strip_in       = 9'(desc_start) + (desc_head_qqq ? 9'(desc_strip) : 9'd0);
 
+  // for the head, the strip left over beyond its payload. for a later fragment,
+  // its payload length, saturated above any strip.
+  always_comb begin
+    if (desc_head_qqq) begin
+      pass_in = 16'(desc_strip) > desc_length ? desc_strip - desc_length[7:0] : 8'd0;
+    end else begin
+      pass_in = desc_length > 16'd255 ? 8'd255 : desc_length[7:0];
+    end
+  end
+
   // header queue
   logic [7:0]  header_chunk     [4];
   logic        header_last      [4];
@@ -343,6 +363,7 @@ module tte_readout (
   logic        header_drop      [4];
   logic [8:0]  header_entry     [4];
   logic [8:0]  header_strip     [4];
+  logic [7:0]  header_pass      [4];
   logic [16:0] header_frame_end [4];
   logic [11:0] header_beats     [4];
   logic [1:0]  header_ttype     [4];
@@ -375,6 +396,7 @@ module tte_readout (
       header_drop[header_write]      <= desc_drop_qqq;
       header_entry[header_write]     <= desc_entry_qqq;
       header_strip[header_write]     <= strip_in;
+      header_pass[header_write]      <= pass_in;
       header_frame_end[header_write] <= frame_end_in;
       header_beats[header_write]     <= frame_beats_in;
       header_ttype[header_write]     <= buf_desc_data[32:31];
@@ -395,6 +417,7 @@ module tte_readout (
   // fragment and job being read
   logic [11:0] beats_left;
   logic [8:0]  strip;
+  logic [7:0]  strip_left;
   logic [16:0] frame_end;
   logic [1:0]  meta_ttype;
   logic [5:0]  meta_tag;
@@ -441,9 +464,18 @@ module tte_readout (
       part_final <= header_last[header_read];
       part_base  <= next_fresh ? 10'd0 : part_base + 10'd1;
       if (next_fresh) begin
-        strip     <= header_strip[header_read];
         frame_end <= header_frame_end[header_read];
       end
+
+      // strip carried across fragments
+      if (header_head[header_read]) begin
+        strip      <= header_strip[header_read];
+        strip_left <= header_pass[header_read];
+      end else if (next_fresh) begin
+        strip      <= header_strip[header_read] + 9'(strip_left);
+        strip_left <= strip_left > header_pass[header_read] ? strip_left - header_pass[header_read] : 8'd0;
+      end
+
       if (header_head[header_read]) begin
         meta_ttype <= header_ttype[header_read];
         meta_tag   <= header_tag[header_read];
@@ -463,7 +495,7 @@ module tte_readout (
   always_comb begin
     beat_base   = {part_base, part_beat, 5'd0};
     beat_top    = beat_base + 17'd31;
-    range_empty = 17'(strip) > beat_top;
+    range_empty = 17'(strip) > beat_top || 17'(strip) >= frame_end;
     range_lo    = 17'(strip) > beat_base ? 5'(17'(strip) - beat_base) : 5'd0;
     range_hi    = frame_end - 17'd1 >= beat_top ? 5'd31 : 5'(frame_end - 17'd1 - beat_base);
     range_eop   = part_final && frame_end <= beat_top + 17'd1;
@@ -490,11 +522,15 @@ module tte_readout (
     if (core_reset) begin
       started       <= 1'b0;
       ro_release_en <= 1'b0;
+      job_done      <= 1'b0;
+      job_void      <= 1'b0;
     end else begin
       if (buf_read_grant && !range_empty) begin
         started <= !range_eop;
       end
       ro_release_en <= part_done;
+      job_done      <= buf_read_grant && range_eop && !range_empty;
+      job_void      <= buf_read_grant && range_eop && range_empty;
     end
     ro_release_chunk <= part_chunk;
   end
