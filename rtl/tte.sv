@@ -156,6 +156,7 @@ module tte #(
   logic frag_bist_fail;
   logic [7:0] frag_bist_fbit;
   logic [8:0] free_chunks;
+  logic header_hold;
   logic init_done;
   logic job_discard;
   logic [8:0] job_entry;
@@ -323,6 +324,7 @@ module tte #(
     .fb_bytes(fb_bytes),
     .fb_data(fb_data),
     .fb_ready(fb_ready),
+    .header_hold(header_hold),
     .ev_rx_pkt(ev_rx_pkt)
   );
 
@@ -486,6 +488,7 @@ module tte #(
     .fb_bytes(fb_bytes),
     .fb_data(fb_data),
     .fb_ready(fb_ready),
+    .header_hold(header_hold),
     .chunk_take_head(chunk_take_head),
     .chunk_take_tail(chunk_take_tail),
     .chunk_take_inner(chunk_take_inner),

@@ -27,6 +27,7 @@ module tte_frag #(
   input  logic [4:0]   fb_bytes,
   input  logic [255:0] fb_data,
   output logic         fb_ready,
+  output logic         header_hold,
 
   output logic         chunk_take_head,
   output logic         chunk_take_tail,
@@ -108,6 +109,8 @@ module tte_frag #(
   localparam logic [1:0] OP_TRUNC   = 2'd3;
 
   localparam int HEADER_DEPTH  = 4;
+  localparam int SPILL_DEPTH   = 10;
+  localparam int HOLD_LEVEL    = 5;
   localparam int BEAT_DEPTH    = 4;
   localparam int DECISION_BITS = $clog2(DECISION_DEPTH);
 
@@ -192,77 +195,145 @@ module tte_frag #(
     logic [8:0]  done_entry;
   } decision_t;
 
-  // header fields and slot hash
-  header_t     header_in;
-  logic [16:0] frame_bytes;
-  logic [13:0] units;
-  logic [16:0] datagram_bytes;
-  logic        first_piece;
-
-  always_comb begin
-    frame_bytes    = 17'({fh_payload_start, 2'b10}) + 17'(fh_payload_len);
-    units          = 14'((17'(fh_payload_len) + 17'd7) >> 3);
-    datagram_bytes = {1'b0, fh_offset, 3'd0} + 17'(fh_payload_len);
-    first_piece    = fh_offset == 13'd0;
-
-    header_in.key           = {fh_local_idx, fh_ip_id, fh_src_ip};
-    header_in.slot          = 6'(tte_pkg::crc32_7bytes({5'd0, fh_local_idx, fh_ip_id[7:0], fh_ip_id[15:8],
-                                                    fh_src_ip[7:0], fh_src_ip[15:8], fh_src_ip[23:16],
-                                                    fh_src_ip[31:24]}));
-    header_in.offset        = fh_offset;
-    header_in.end_unit      = 14'(fh_offset) + units - 14'd1;
-    header_in.offset_before = fh_offset - 13'd1;
-    header_in.end_after     = 14'(fh_offset) + units;
-    header_in.badlen        = fh_payload_len == 16'd0 || (fh_mf && fh_payload_len[2:0] != 3'd0);
-    header_in.oversize      = datagram_bytes > 17'(cfg_max_dgram);
-    header_in.fits_open     = header_in.end_unit <= 14'(OPEN_END);
-    header_in.ends_open     = header_in.end_unit == 14'(OPEN_END);
-    header_in.chunks        = 10'((frame_bytes + 17'd127) >> 7);
-    header_in.beats         = 12'((frame_bytes + 17'd31) >> 5);
-    header_in.tail_bytes    = frame_bytes[4:1];
-    header_in.hit           = fh_hit;
-    header_in.entry         = fh_entry;
-    header_in.descriptor    = {fh_mf,
-                               first_piece ? fh_tag : 6'd0,
-                               first_piece ? fh_ttype : 2'd0,
-                               first_piece ? fh_first_strip : 6'd0,
-                               fh_payload_len,
-                               fh_payload_start};
-  end
+  // a fragment header as the lookup delivers it
+  typedef struct packed {
+    logic [31:0] src_ip;
+    logic [15:0] ip_id;
+    logic [2:0]  local_idx;
+    logic [12:0] offset;
+    logic        mf;
+    logic [6:2]  payload_start;
+    logic [15:0] payload_len;
+    logic        hit;
+    logic [8:0]  entry;
+    logic [1:0]  ttype;
+    logic [5:0]  tag;
+    logic [7:2]  first_strip;
+  } raw_header_t;
 
   // header queue
-  // Headers of frames of two beats or more come at most every other cycle and
-  // never fill the queue. Only frames of one beat come faster. Most of their
-  // headers have a bad length; one of good length belongs to a frame cut short
-  // of that length, which the writer ends as a truncation. A header of bad
-  // length is dropped at the queue whenever a waiting entry that is not being
-  // issued can count the drop, so that the writer skips its beats in order, and
-  // a burst of them cannot fill the queue ahead of a good fragment. A header
-  // that still finds the queue full is dropped the same way.
+  // The context pipeline serves one header every other cycle, one-beat frames can
+  // bring one every cycle, and the service stops while the decision queue is full.
+  // header_hold compares the count of the next cycle with HOLD_LEVEL, and rx_ready
+  // is low from the cycle after it rises. When it rises, at most four headers
+  // wait, and at most ten more can still come: the one arriving, those in l2, l1
+  // and pr of the lookup, the four parse stages, rxq and the beat taken at the
+  // port in that cycle. The queue therefore has 14 entries. The four that the
+  // context pipeline reads hold header_t. The other ten keep the header as the
+  // lookup delivers it, which takes fewer bits, and pass it up one a cycle when
+  // there is room.
+  // A header of bad length is dropped whenever a waiting entry that is not being
+  // issued can count it, so that the writer skips its beats after that entry's.
+  // Such a drop takes no entry and never raises the hold.
+  raw_header_t arriving;
+  raw_header_t source;
+  logic        arriving_badlen;
+
+  assign arriving = '{src_ip: fh_src_ip, ip_id: fh_ip_id, local_idx: fh_local_idx, offset: fh_offset,
+                      mf: fh_mf, payload_start: fh_payload_start, payload_len: fh_payload_len, hit: fh_hit,
+                      entry: fh_entry, ttype: fh_ttype, tag: fh_tag, first_strip: fh_first_strip};
+  assign arriving_badlen = fh_payload_len == 16'd0 || (fh_mf && fh_payload_len[2:0] != 3'd0);
+
+  raw_header_t spill_mem  [SPILL_DEPTH];
+  logic [4:0]  spill_skip [SPILL_DEPTH];
+  logic [3:0]  spill_read;
+  logic [3:0]  spill_write;
+  logic [3:0]  spill_newest;
+  logic [3:0]  spill_count;
+  logic        spill_empty;
+  logic        spill_push;
+  logic        spill_move;
+  logic        spill_last;
+  logic [4:0]  move_skip;
+
   header_t    header_mem  [HEADER_DEPTH];
   logic [4:0] header_skip [HEADER_DEPTH];
   logic [1:0] header_read;
   logic [1:0] header_write;
   logic [1:0] header_newest;
   logic [2:0] header_count;
-  logic       header_full;
+  logic       header_room;
+  logic       header_direct;
   logic       header_push;
   logic       header_drop;
   logic       header_pop;
   logic       header_carrier;
+  logic [4:0] header_waiting;
 
-  assign header_full    = header_count == 3'(HEADER_DEPTH);
-  assign header_carrier = header_count >= 3'd2 || (header_count == 3'd1 && !header_pop);
-  assign header_drop    = fh_valid && (header_full || (header_in.badlen && header_carrier));
-  assign header_push    = fh_valid && !header_drop;
-  assign header_newest = header_write - 2'd1;
+  header_t     header_in;
+  logic [16:0] frame_bytes;
+  logic [13:0] units;
+  logic [16:0] datagram_bytes;
+  logic        first_piece;
+
+  assign spill_empty    = spill_count == 4'd0;
+  assign spill_last     = spill_count == 4'd1;
+  assign spill_newest   = spill_write == 4'd0 ? 4'(SPILL_DEPTH - 1) : spill_write - 4'd1;
+  assign header_room    = header_count != 3'(HEADER_DEPTH);
+  assign header_newest  = header_write - 2'd1;
+  assign header_carrier = !spill_empty || header_count >= 3'd2 || (header_count == 3'd1 && !header_pop);
+  assign header_drop    = fh_valid && arriving_badlen && header_carrier;
+  assign header_direct  = fh_valid && !header_drop && spill_empty && header_room;
+  assign spill_push     = fh_valid && !header_drop && !(spill_empty && header_room);
+  assign spill_move     = !spill_empty && header_room;
+  assign header_push    = header_direct || spill_move;
+  assign source         = spill_empty ? arriving : spill_mem[spill_read];
+
+  // a drop that lands on the entry moving up goes with it
+  assign move_skip = spill_skip[spill_read] + 5'(header_drop && spill_last);
+
+  assign header_waiting = 5'(header_count) + 5'(spill_count);
+  assign header_hold    = header_waiting + 5'(fh_valid) >= 5'(HOLD_LEVEL) + 5'(header_pop);
+
+  // header fields and slot hash
+  always_comb begin
+    frame_bytes    = 17'({source.payload_start, 2'b10}) + 17'(source.payload_len);
+    units          = 14'((17'(source.payload_len) + 17'd7) >> 3);
+    datagram_bytes = {1'b0, source.offset, 3'd0} + 17'(source.payload_len);
+    first_piece    = source.offset == 13'd0;
+
+    header_in.key           = {source.local_idx, source.ip_id, source.src_ip};
+    header_in.slot          = 6'(tte_pkg::crc32_7bytes({5'd0, source.local_idx, source.ip_id[7:0],
+                                                    source.ip_id[15:8], source.src_ip[7:0], source.src_ip[15:8],
+                                                    source.src_ip[23:16], source.src_ip[31:24]}));
+    header_in.offset        = source.offset;
+    header_in.end_unit      = 14'(source.offset) + units - 14'd1;
+    header_in.offset_before = source.offset - 13'd1;
+    header_in.end_after     = 14'(source.offset) + units;
+    header_in.badlen        = source.payload_len == 16'd0 || (source.mf && source.payload_len[2:0] != 3'd0);
+    header_in.oversize      = datagram_bytes > 17'(cfg_max_dgram);
+    header_in.fits_open     = header_in.end_unit <= 14'(OPEN_END);
+    header_in.ends_open     = header_in.end_unit == 14'(OPEN_END);
+    header_in.chunks        = 10'((frame_bytes + 17'd127) >> 7);
+    header_in.beats         = 12'((frame_bytes + 17'd31) >> 5);
+    header_in.tail_bytes    = frame_bytes[4:1];
+    header_in.hit           = source.hit;
+    header_in.entry         = source.entry;
+    header_in.descriptor    = {source.mf,
+                               first_piece ? source.tag : 6'd0,
+                               first_piece ? source.ttype : 2'd0,
+                               first_piece ? source.first_strip : 6'd0,
+                               source.payload_len,
+                               source.payload_start};
+  end
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
+      spill_read   <= 4'd0;
+      spill_write  <= 4'd0;
+      spill_count  <= 4'd0;
       header_read  <= 2'd0;
       header_write <= 2'd0;
       header_count <= 3'd0;
     end else begin
+      if (spill_push) begin
+        spill_write <= spill_write == 4'(SPILL_DEPTH - 1) ? 4'd0 : spill_write + 4'd1;
+      end
+      if (spill_move) begin
+        spill_read <= spill_read == 4'(SPILL_DEPTH - 1) ? 4'd0 : spill_read + 4'd1;
+      end
+      spill_count <= spill_count + 4'(spill_push) - 4'(spill_move);
+
       if (header_push) begin
         header_write <= header_write + 2'd1;
       end
@@ -274,12 +345,29 @@ module tte_frag #(
   end
 
   always_ff @(posedge core_clk) begin
+    if (spill_push) begin
+      spill_mem[spill_write]  <= arriving;
+      spill_skip[spill_write] <= 5'd0;
+    end
+    if (header_drop && !spill_empty && !(spill_last && spill_move)) begin
+      spill_skip[spill_newest] <= spill_skip[spill_newest] + 5'd1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
     if (header_push) begin
       header_mem[header_write]  <= header_in;
-      header_skip[header_write] <= 5'd0;
+      header_skip[header_write] <= spill_move ? move_skip : 5'd0;
     end
-    if (header_drop) begin
+    if (header_drop && spill_empty) begin
       header_skip[header_newest] <= header_skip[header_newest] + 5'd1;
+    end
+  end
+
+  // every header finds room
+  always_ff @(posedge core_clk) begin
+    if (!core_reset) begin
+      assert (!(spill_push && !spill_move && spill_count == 4'(SPILL_DEPTH)));
     end
   end
 

@@ -46,6 +46,7 @@ module tte_ingress (
   output logic [4:0]   fb_bytes,
   output logic [255:0] fb_data,
   input  logic         fb_ready,
+  input  logic         header_hold,
 
   output logic         ev_rx_pkt
 );
@@ -100,6 +101,8 @@ module tte_ingress (
   // a fragment beat held by the intake also stalls the packets queued behind it.
   // dropping rx_ready for as many cycles gives the lost head cycles back, so the
   // delay line returns to its steady position instead of keeping the extra delay.
+  // header_hold comes unregistered from the fragment header queue, so that rx_ready
+  // falls in the cycle after the queue reaches its hold level.
   logic fb_held;
 
   assign fb_held = fb_valid && !fb_ready;
@@ -108,7 +111,7 @@ module tte_ingress (
     if (core_reset) begin
       rx_ready <= 1'b0;
     end else begin
-      rx_ready <= init_done && !bist_run && !fb_held && occupancy <= READY_LIMIT;
+      rx_ready <= init_done && !bist_run && !fb_held && !header_hold && occupancy <= READY_LIMIT;
     end
   end
 
