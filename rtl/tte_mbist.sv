@@ -90,10 +90,12 @@ module tte_mbist (
   logic [8*MACROS-1:0] result_fbit;
   logic [MACROS-1:0]   record_fail;
   logic                busy;
+  logic                finish;
 
   assign result_fail = {chunk_bist_fail, frag_bist_fail, lookup_bist_fail, buffer_bist_fail};
   assign result_fbit = {chunk_bist_fbit, frag_bist_fbit, lookup_bist_fbit, buffer_bist_fbit};
   assign busy        = issue_q || bus_cmp_q || track_cmp_q != 3'd0;
+  assign finish      = !core_reset && start && run_q && !issue_q && !done_q && !busy;
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
@@ -104,7 +106,6 @@ module tte_mbist (
       step_q       <= 8'd0;
       phase_q      <= 1'b0;
       done_q       <= 1'b0;
-      pass_q       <= 1'b0;
     end else begin
       run_q <= start;
 
@@ -115,7 +116,6 @@ module tte_mbist (
         step_q       <= 8'd0;
         phase_q      <= 1'b0;
         done_q       <= 1'b0;
-        pass_q       <= 1'b0;
       end else if (!start) begin
         issue_q <= 1'b0;
       end else if (issue_q) begin
@@ -132,10 +132,20 @@ module tte_mbist (
         if (sequence_end) begin
           issue_q <= 1'b0;
         end
-      end else if (run_q && !done_q && !busy) begin
+      end else if (finish) begin
         done_q <= 1'b1;
-        pass_q <= (record_fail & mask) == '0;
       end
+    end
+  end
+
+  // result seen by the tap
+  // The pass bit and the status copies of the records load only in the cycle
+  // that sets done. A core reset or a new start clears done but not them,
+  // because the tap still sees done for two tck edges after it falls. They have
+  // no reset, and the tap reads them only under its synchronized done.
+  always_ff @(posedge core_clk) begin
+    if (finish) begin
+      pass_q <= (record_fail & mask) == '0;
     end
   end
 
@@ -182,6 +192,7 @@ module tte_mbist (
     localparam int FBIT_BITS = m < 8 ? 7 : m < 10 ? 6 : m == 10 ? 8 : 5;
 
     logic [15+FBIT_BITS:0] record_q;
+    logic [15+FBIT_BITS:0] status_q;
 
     always_ff @(posedge core_clk) begin
       if (core_reset || (start && !run_q)) begin
@@ -192,9 +203,15 @@ module tte_mbist (
       end
     end
 
+    always_ff @(posedge core_clk) begin
+      if (finish) begin
+        status_q <= record_q;
+      end
+    end
+
     assign record_fail[m]           = record_q[0];
-    assign mbist_records[24*m +: 24] = {record_q[15+FBIT_BITS:9+FBIT_BITS], 8'(record_q[8+FBIT_BITS:9]),
-                                        record_q[8:0]};
+    assign mbist_records[24*m +: 24] = {status_q[15+FBIT_BITS:9+FBIT_BITS], 8'(status_q[8+FBIT_BITS:9]),
+                                        status_q[8:0]};
   end
 
   // outputs
