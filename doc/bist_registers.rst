@@ -61,8 +61,8 @@ MBIST_STATUS
 ============
 
 Capture-DR loads a snapshot of the status. PASS and the records are loaded in
-the core_clk cycle that sets DONE and do not change until a later run sets
-DONE again. A core reset or a new start clears DONE but not the result, because
+the core_clk cycle after DONE is set, long before the TAP can see DONE, and do
+not change until a later run sets DONE again. A core reset or a new start clears DONE but not the result, because
 the TAP sees DONE through a two-flop synchronizer and can still see it set for
 two tck edges after it has fallen. While the synchronized DONE is 0 the
 snapshot is all zero. A capture therefore returns either DONE 1 with the result

@@ -227,6 +227,6 @@ Specification. A bench run is named by its test plusarg (for example
        capture of MBIST_STATUS could read DONE 1 and PASS 0 on good
        memories.
      - moderate
-     - The pass bit and a copy of each record load only in the cycle that
-       sets done and are kept through a core reset or a new start.
+     - The pass bit and a copy of each record load only in the cycle after
+       done is set and are kept through a core reset or a new start.
      - bench ``bist`` (status across a core reset)

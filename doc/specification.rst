@@ -630,9 +630,9 @@ All crossings go through ``tte_sync`` (two flip-flops without reset, stages
    MBIST_CTRL start and mask  tck to core_clk      start and mask synchronized together, mask used as it
                                                    arrives and static while start is set
    BIST done                  core_clk to tck      done synchronized, pass bit and records loaded only in the
-                                                   cycle that sets done and kept through a core reset or a
-                                                   new start, captured only while the synchronized done is
-                                                   set
+                                                   core_clk cycle after done is set and kept through a core
+                                                   reset or a new start, captured only while the
+                                                   synchronized done is set
    core_rst_n, reg_rst_n      raw port to domain   two-flop synchronizer, in every mode
    trst_n                     raw port to TAP      asynchronous reset of the TAP flip-flops
    =========================  ===================  ==========================================================

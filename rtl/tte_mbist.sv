@@ -91,6 +91,8 @@ module tte_mbist (
   logic [MACROS-1:0]   record_fail;
   logic                busy;
   logic                finish;
+  logic                done_last_q;
+  logic                result_load;
 
   assign result_fail = {chunk_bist_fail, frag_bist_fail, lookup_bist_fail, buffer_bist_fail};
   assign result_fbit = {chunk_bist_fbit, frag_bist_fbit, lookup_bist_fbit, buffer_bist_fbit};
@@ -140,11 +142,17 @@ module tte_mbist (
 
   // result seen by the tap
   // The pass bit and the status copies of the records load only in the cycle
-  // that sets done. A core reset or a new start clears done but not them,
-  // because the tap still sees done for two tck edges after it falls. They have
-  // no reset, and the tap reads them only under its synchronized done.
+  // after done is set, long before the tap can see done. A core reset or a new
+  // start clears done but not them, because the tap still sees done for two tck
+  // edges after it falls. They have no reset, and the tap reads them only under
+  // its synchronized done. The load follows done_q rather than finish, because
+  // finish contains run_q, which func mode holds at 0, and a load enable held
+  // at 0 would leave these registers without a clock there.
+  assign result_load = done_q && !done_last_q;
+
   always_ff @(posedge core_clk) begin
-    if (finish) begin
+    done_last_q <= done_q;
+    if (result_load) begin
       pass_q <= (record_fail & mask) == '0;
     end
   end
@@ -204,7 +212,7 @@ module tte_mbist (
     end
 
     always_ff @(posedge core_clk) begin
-      if (finish) begin
+      if (result_load) begin
         status_q <= record_q;
       end
     end

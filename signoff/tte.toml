@@ -97,7 +97,7 @@ reason = "held from the acknowledge until the request falls, and taken by reg_cl
 [[crossing]]
 scheme = "qualified"
 from = ["u_mbist.mbist_pass", "u_mbist.g_record[*].status_q"]
-reason = "the pass bit and the record copies load only in the core_clk cycle that sets done, and a core reset or a new start leaves them unchanged. The TAP captures them only while its synchronized done is set, so they have been stable for at least one tck period by then"
+reason = "the pass bit and the record copies load only in the core_clk cycle after done is set, and a core reset or a new start leaves them unchanged. The TAP captures them only while its synchronized done is set, two tck edges after done rose at the earliest, so they have been stable for about a tck period by then"
 
 # coverage
 [[coverage.exclude]]
