@@ -236,7 +236,6 @@ module tte_frag #(
 
   raw_header_t spill_mem  [SPILL_DEPTH];
   logic [4:0]  spill_skip [SPILL_DEPTH];
-  logic [3:0]  spill_read;
   logic [3:0]  spill_write;
   logic [3:0]  spill_newest;
   logic [3:0]  spill_count;
@@ -268,7 +267,8 @@ module tte_frag #(
 
   assign spill_empty    = spill_count == 4'd0;
   assign spill_last     = spill_count == 4'd1;
-  assign spill_newest   = spill_write == 4'd0 ? 4'(SPILL_DEPTH - 1) : spill_write - 4'd1;
+  assign spill_write    = spill_move ? spill_count - 4'd1 : spill_count;
+  assign spill_newest   = spill_write - 4'd1;
   assign header_room    = header_count != 3'(HEADER_DEPTH);
   assign header_newest  = header_write - 2'd1;
   assign header_carrier = !spill_empty || header_count >= 3'd2 || (header_count == 3'd1 && !header_pop);
@@ -277,10 +277,10 @@ module tte_frag #(
   assign spill_push     = fh_valid && !header_drop && !(spill_empty && header_room);
   assign spill_move     = !spill_empty && header_room;
   assign header_push    = header_direct || spill_move;
-  assign source         = spill_empty ? arriving : spill_mem[spill_read];
+  assign source         = spill_empty ? arriving : spill_mem[0];
 
   // a drop that lands on the entry moving up goes with it
-  assign move_skip = spill_skip[spill_read] + 5'(header_drop && spill_last);
+  assign move_skip = spill_skip[0] + 5'(header_drop && spill_last);
 
   assign header_waiting = 5'(header_count) + 5'(spill_count);
   assign header_hold    = header_waiting + 5'(fh_valid) >= 5'(HOLD_LEVEL) + 5'(header_pop);
@@ -319,19 +319,11 @@ module tte_frag #(
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
-      spill_read   <= 4'd0;
-      spill_write  <= 4'd0;
       spill_count  <= 4'd0;
       header_read  <= 2'd0;
       header_write <= 2'd0;
       header_count <= 3'd0;
     end else begin
-      if (spill_push) begin
-        spill_write <= spill_write == 4'(SPILL_DEPTH - 1) ? 4'd0 : spill_write + 4'd1;
-      end
-      if (spill_move) begin
-        spill_read <= spill_read == 4'(SPILL_DEPTH - 1) ? 4'd0 : spill_read + 4'd1;
-      end
       spill_count <= spill_count + 4'(spill_push) - 4'(spill_move);
 
       if (header_push) begin
@@ -344,13 +336,21 @@ module tte_frag #(
     end
   end
 
+  // the spill shifts towards entry 0 as its head moves up, so the head needs no read mux.
+  // spill_write and spill_newest are positions after the shift.
   always_ff @(posedge core_clk) begin
-    if (spill_push) begin
-      spill_mem[spill_write]  <= arriving;
-      spill_skip[spill_write] <= 5'd0;
-    end
-    if (header_drop && !spill_empty && !(spill_last && spill_move)) begin
-      spill_skip[spill_newest] <= spill_skip[spill_newest] + 5'd1;
+    for (int i = 0; i < SPILL_DEPTH; i++) begin
+      if (spill_move && i < SPILL_DEPTH - 1) begin
+        spill_mem[i]  <= spill_mem[i+1];
+        spill_skip[i] <= spill_skip[i+1];
+      end
+      if (header_drop && !spill_empty && !(spill_last && spill_move) && spill_newest == 4'(i)) begin
+        spill_skip[i] <= (spill_move && i < SPILL_DEPTH - 1 ? spill_skip[i+1] : spill_skip[i]) + 5'd1;
+      end
+      if (spill_push && spill_write == 4'(i)) begin
+        spill_mem[i]  <= arriving;
+        spill_skip[i] <= 5'd0;
+      end
     end
   end
 
