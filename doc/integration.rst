@@ -15,6 +15,13 @@ final database, its DEF, its abstract and its hand-off views, and figures
 marked S19 from its sign-off. The pins of R19 are those of release 1.0
 (R16 and R15), compared pin by pin from the DEF files.
 
+The RTL after release 1.1 mends three faults (design review P1 to P3). Its
+ports are those of release 1.1, but rx_ready can also fall while five or
+more fragment headers wait in the reassembly intake, and REASM_DONE counts
+when readout has read a datagram's last beat (Specification, Pipeline and
+latency, Completion and readout). That RTL has not been laid out yet, so
+every figure below is still release 1.1's.
+
 Views
 =====
 

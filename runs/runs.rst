@@ -521,3 +521,21 @@ measures them has run.
      - (as S19)
      - (as R19)
      - Run of record R19 and its sign-off S19
+   * - P11
+     - placement of the RTL with the fixes of design review P1 to P3 (6aff415); stopped on 274 unconstrained endpoints
+     - -228.0
+     - -15.9
+     - not run
+     - not run
+     - not run
+     - 30,929 (56%)
+     - Placement of the RTL with the port-fault fixes (P11, P12)
+   * - P12
+     - placement of a67962e (shifted header spill, BIST result load after done)
+     - +4.8
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - 30,985 (56%)
+     - Placement of the RTL with the port-fault fixes (P11, P12)

@@ -13,9 +13,10 @@ each receive slice.
 
 ![layout of run R19: macros in purple, cell rows, pins by edge, M8 and M9 straps of VDD (red) and VSS (blue)](runs/r19_layout.png)
 
-The design is **signed off**: the sign-off of record of release **1.1**
-gives SIGNOFF PASS with nothing pending. The release run of 1.1 has no
-verdict yet (below).
+Release **1.1** is **signed off**: its sign-off of record gives SIGNOFF
+PASS with nothing pending. The RTL of the current commit is not: it mends
+three faults found since (design review P1 to P3) and has not been laid
+out yet (Current work).
 
 Release 1.1 is the layout of run R19 at commit 4ee8ab1: RTL, constraints,
 flow scripts and sign-off configuration. R19 is one `make signoff` on a
@@ -26,7 +27,9 @@ gives SIGNOFF PASS: 28 checks passed, and frozen, antenna, rebuilt,
 levels, faults and record had nothing to judge. runs/signoff.csv holds
 S19's figures. The release run (`signoff run signoff/tte.toml --release`)
 on the same layout, REL19, passed its first 20 checks and had not ended
-when the session closed, so it has no verdict yet (R19 record).
+when the session closed, so it has no verdict (R19 record). R19's build
+folder is gone, so REL19 cannot be repeated without rebuilding that
+layout.
 
 What changed from release 1.0 (R16 at caf674c, SIGNOFF OPEN on the rtl
 check alone):
@@ -59,9 +62,11 @@ check alone):
 
 Release 1.0 (commit caf674c) stays named and buildable.
 
-The RTL is frozen from commit 4476133, with two changes since, each for a
-reason from a sign-off report: commit 43f50e5 (design review L1) and
-commit c6c90ac (design review L2).
+The RTL is frozen from commit 4476133. Each change since names its reason:
+commits 43f50e5 (design review L1) and c6c90ac (L2) a sign-off report,
+commits a622ea6 (P1), 472f6ff (P2) and 6aff415 (P3) failing bench cases, and
+commits 4050616 (P3) and a67962e (P2) the placement report of the merged
+changes.
 
 ## Targets and results
 
@@ -98,9 +103,28 @@ fakeram views, which are typical-only, so these figures are estimates.
 
 ## Current work
 
-Release 1.1 is signed off (S19). Its release run, REL19, had no verdict
-when the session closed: it has to be run again on R19's layout, alone,
-with about 1.5 hours to spare (R19 record).
+The RTL after release 1.1 mends three faults, each with bench cases that
+failed on release 1.1 and pass now (design review, Specification and
+commits 9b7d160 to a67962e):
+
+- P1: a datagram whose UDP and tunnel headers continue past its offset-0
+  fragment left with bytes outside its payloads. Readout now carries the
+  strip across fragments, the offset-0 fragment needs 16 bytes of payload,
+  and a datagram with no inner frame sends nothing (REASM_DROP_MISS).
+- P2: bursts of one-beat fragments overflowed the four-entry header queue.
+  The intake now queues 14 headers and lowers rx_ready while five or more
+  wait.
+- P3: a capture of MBIST_STATUS just after a core reset could read DONE 1
+  and PASS 0. The pass bit and the records now cross to the TAP from
+  copies loaded in the cycle after done is set.
+
+On the current commit the bench passes 17 of 17 items (`make bench`). A
+placement of its RTL (`make place`, 8 threads) gives worst setup +4.8 ps at
+SS with placement parasitics and 56% utilization, with 97,460 cells after
+synthesis against R19's 93,006 in the flow. The new layout, its sign-off in
+every mode and corner, the hand-off and the README's figures are still to
+be made. Until then the figures in this README and the integration notes
+are release 1.1's.
 
 Open:
 
@@ -118,6 +142,10 @@ Open:
   the flow is not shown to repeat between build folders.
 - Register bits that nothing reads are not audited, and the context
   memory's BIST record keeps address bits 7:6.
+- The bound of 14 header entries assumes that the header service can
+  stop entirely while rx_ready falls. The bench's bursts of up to 40
+  one-beat fragments pass, and the RTL asserts in every run that a header
+  always finds room. No proof covers the bound.
 
 ## Use
 
