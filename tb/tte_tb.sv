@@ -3705,7 +3705,7 @@ module tte_tb;
   endtask
 
   // scan shift
-  localparam int CHAIN_LIMIT = 3000;
+  localparam int CHAIN_LIMIT = 4000;
   localparam int SHIFT_CYCLES = 4 * CHAIN_LIMIT;
 
   logic [7:0] shift_sent[SHIFT_CYCLES];
