@@ -70,9 +70,15 @@ free_test_controls
 # reached 520 ps at this stage and 450 ps at sign-off. A second call
 # repairs them (on R14's global route: 84 nets, 67 cells resized, 132
 # buffers, no pin left over the 320 ps limit).
-set_max_fanout 64 [current_design]
-repair_design -slew_margin 20
-repair_design -slew_margin 20
+# In R20 a placement buffer with 64 loads over 24 by 20 um passed this
+# repair and reached 308 ps at the slow corner after detailed routing and
+# 328 ps at the fast corner at sign-off, where the larger pin capacitances
+# of the fast Liberty views give slews above the slow ones. Nets over 48
+# loads are split, and the 30% margin leaves room for both the routed wires
+# and the fast corner.
+set_max_fanout 48 [current_design]
+repair_design -slew_margin 30
+repair_design -slew_margin 30
 if {$::env(SETUP_REPAIR)} {
   foreach test_mode {0 1} {
     hold_at_speed_modes $test_mode
@@ -142,17 +148,20 @@ foreach corner {slow fast} {
 # Slew pins over the Liberty limit, with the test controls free, so that the
 # scan_en and test_mode trees count. Detailed routing lengthens the wires,
 # so a pin over here is over at sign-off.
+# Both corners are counted, since the fast corner's slews are the larger.
 free_test_controls
-report_check_types -max_slew -violators -scenes [sta::find_scene slow] \
-  > $::env(STAGE_DIR)/5_1_global_route_slew.rpt
-read_func_constraints
-set slew_pins 0
-set stream [open $::env(STAGE_DIR)/5_1_global_route_slew.rpt]
-foreach line [split [read $stream] \n] {
-  if {[regexp {\(VIOLATED\)} $line]} {
-    incr slew_pins
+foreach corner {slow fast} {
+  set file $::env(STAGE_DIR)/5_1_global_route_slew_$corner.rpt
+  report_check_types -max_slew -violators -scenes [sta::find_scene $corner] > $file
+  set slew_pins 0
+  set stream [open $file]
+  foreach line [split [read $stream] \n] {
+    if {[regexp {\(VIOLATED\)} $line]} {
+      incr slew_pins
+    }
   }
+  close $stream
+  puts $report [format "%-24s %9d" "grt slew pins $corner" $slew_pins]
 }
-close $stream
-puts $report [format "%-24s %9d" "grt slew pins slow" $slew_pins]
+read_func_constraints
 close $report

@@ -344,6 +344,22 @@ set slew_left [lsort -unique $slew_left]
 puts $report [format "%-34s %d swaps, %d drivers without a faster flavour" \
   "slew under $slew_search_limit ps" $slew_swaps [llength $slew_left]]
 
+# The search reads the slow corner. The fast corner's slews are the larger
+# on long nets, so its pins over the Liberty's 320 ps are counted too; a
+# swap cannot mend them, which needs the net split before routing.
+set_max_transition 320 [current_design]
+set file $::env(STAGE_DIR)/5_4_vt_eco_slew_fast.rpt
+report_check_types -max_slew -violators -scenes [sta::find_scene fast] > $file
+set fast_slew_pins 0
+set stream [open $file]
+foreach line [split [read $stream] \n] {
+  if {[regexp {\(VIOLATED\)} $line]} {
+    incr fast_slew_pins
+  }
+}
+close $stream
+puts $report [format "%-34s %d" "slew pins over 320 ps fast" $fast_slew_pins]
+
 # hold
 # Each path that misses hold, with its margin, gets its combinational
 # cells swapped to the next slower flavour, one cell at a time from the
