@@ -712,18 +712,18 @@ of it at the start.
    ===============================  ==============  ===============================  =========
    figure                           first estimate  measured                         run
    ===============================  ==============  ===============================  =========
-   cells after synthesis            43,100          93,006                           R19
-   sequential cells                                 23,943                           R19
-   hold cells                       about 7,800     3,064                            R19
-   cells in the final netlist,      about 50,000    102,061                          R19
+   cells after synthesis            43,100          97,460                           R20
+   sequential cells                                 25,413                           R20
+   hold cells                       about 7,800     3,508                            R20
+   cells in the final netlist,      about 50,000    107,432                          R20
    without fill and taps
    cell area at the floorplan,      7,200 µm²       14,925 µm²                       P8
    scan cells counted
-   cell area in the final layout,                   17,093 µm²                       R19
+   cell area in the final layout,                   18,078 µm²                       R20
    taps counted
-   core                             284 × 142 µm    332.64 × 166.32 µm               R19
-   utilization                      54%             53.3% at the floorplan, 55%      P8, R19
-                                                    after placement, 57% final
+   core                             284 × 142 µm    332.64 × 166.32 µm               R20
+   utilization                      54%             53.3% at the floorplan, 56%      P8, R20
+                                                    after placement, 59% final
    ===============================  ==============  ===============================  =========
 
 The reasons for the growth are given under Cell budget.
@@ -829,24 +829,24 @@ The locked ceiling is 100,000 cells.
 The block has about twice the estimated cells (table Planned and measured
 size under Outline), because its queues are built of flip-flops. The delay
 line holds 16 beats of 263 bits (data, eop and length). The fragment path
-queues four headers, four beats and 16 decisions, readout keeps five beats
+queues 14 headers, four beats and 16 decisions, readout keeps five beats
 ahead of the realigner, and the scrubber keeps a creation tick for each of the
-64 contexts. These stores hold 10,949 flip-flops, 46% of the total. Every
+64 contexts. These stores hold 11,625 flip-flops, 46% of the total. Every
 stored bit is a scan flip-flop of 0.36 µm² with its share of a read
-multiplexer, and the sequential cells take 8,685 µm², 51% of the cell area of
-the final layout (R15).
+multiplexer, and the sequential cells take 9,267 µm², 51% of the cell area of
+the final layout (R20).
 
-.. table:: Flip-flops by unit (final netlist of R19)
+.. table:: Flip-flops by unit (final netlist of R20)
 
    ==================  ==========  =================================================
    unit                flip-flops  largest stores
    ==================  ==========  =================================================
-   u_frag              5,726       decision queue 2,000, beat queue 1,052, header
-                                   queue 760
+   u_frag              6,880       decision queue 2,000, header queue 1,910, beat
+                                   queue 1,052
    u_ingress           5,281       delay line 4,208, decision entries 480
    u_buffer            2,751       wrappers' read and compare registers 2,048, bank
                                    write data 256
-   u_readout           2,417       output queue 1,431
+   u_readout           2,459       output queue 1,431
    u_scrub             1,407       creation ticks 1,024
    u_realign           1,198       four beat stages 1,024
    u_regs              998         counters 480, LOCAL_IP 256
@@ -854,11 +854,11 @@ the final layout (R15).
    u_lookup            971         way read and compare registers 256, key pipeline
    u_egress            864         skid buffer 568, tx register 282
    u_chunk             541         free chunk map 256
-   u_mbist             386         failure records 273
+   u_mbist             660         failure records 273 and their copies 273
    u_tap               330         MBIST_STATUS 290, not scanned
    u_regport           82          held address, write and read data 74
    others              4           reset synchronizers 4
-   total               23,941
+   total               25,411
    ==================  ==========  =================================================
 
 Test

@@ -539,3 +539,12 @@ measures them has run.
      - not run
      - 30,985 (56%)
      - Placement of the RTL with the port-fault fixes (P11, P12)
+   * - R20
+     - make signoff SIGNOFF_FLAGS=--record on a clean clone of 83d0b2f (the RTL that mends design review P1 to P3) with an empty build folder, to GDS, the own checks and sign-off S20: not ended (the machine stopped), electrical failed
+     - +20.0 after the ECO (flow's extraction; -20.2 routed); sign-off slack passed 102 of 102, figures lost
+     - 0
+     - +3.1 at the fast corner (flow's extraction in the ECO); sign-off figures lost
+     - 0
+     - 0 router violations; sign-off drc 3 of 3
+     - 18,078 um2 of cells with taps, 59% with the macros
+     - Run of record R20 and its sign-off S20

@@ -15,8 +15,8 @@ each receive slice.
 
 Release **1.1** is **signed off**: its sign-off of record gives SIGNOFF
 PASS with nothing pending. The RTL of the current commit is not: it mends
-three faults found since (design review P1 to P3) and has not been laid
-out yet (Current work).
+three faults found since (design review P1 to P3); its layout R20 does
+not sign off yet (Current work).
 
 Release 1.1 is the layout of run R19 at commit 4ee8ab1: RTL, constraints,
 flow scripts and sign-off configuration. R19 is one `make signoff` on a
@@ -118,13 +118,19 @@ commits 9b7d160 to a67962e):
   and PASS 0. The pass bit and the records now cross to the TAP from
   copies loaded in the cycle after done is set.
 
-On the current commit the bench passes 17 of 17 items (`make bench`). A
-placement of its RTL (`make place`, 8 threads) gives worst setup +4.8 ps at
-SS with placement parasitics and 56% utilization, with 97,460 cells after
-synthesis against R19's 93,006 in the flow. The new layout, its sign-off in
-every mode and corner, the hand-off and the README's figures are still to
-be made. Until then the figures in this README and the integration notes
-are release 1.1's.
+On the current commit the bench passes 17 of 17 items (`make bench`).
+Run R20, one `make signoff SIGNOFF_FLAGS=--record` on a clean clone of
+commit 83d0b2f with an empty build folder, laid this RTL out to GDS; its
+sign-off S20 did not end, and had failed by then (R20 record). The electrical check fails on
+the signal slew limit at FF: 12 input pins of one net of 64 loads in
+u_regs (net13300, driven by a BUFx10 at one corner of its loads) reach up
+to 328.1 ps against 320 ps, in every mode; SS and TT are within the limit.
+Its mend changes the routing, which costs a full detailed route (about two
+hours, E12), so it is the next layout's first item, together with a check
+of signal slew at the fast corner in the flow. Until a layout of this RTL
+signs off, the figures in this README's tables, the integration notes and
+the Scan chains document stay release 1.1's; the Specification's measured
+size and flip-flops by unit are R20's.
 
 Open:
 
