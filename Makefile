@@ -15,6 +15,7 @@ include flow/capture.mk
 include flow/handoff.mk
 include flow/picture.mk
 include flow/equiv.mk
+include flow/formal.mk
 
 .PHONY: all ci lint bench function early xcheck xcheck-bad model own-checks signoff bump-sources
 
@@ -40,7 +41,7 @@ ci-layout:
 	$(MAKE) $(CI_FLOW) place
 	$(MAKE) --jobs=4 --output-sync=target $(CI_FLOW) SIGNOFF_JOBS=10 \
 	  early xcheck xcheck-bad check-placement check-placement-bad scan-check scan-check-bad \
-	  register-audit register-audit-bad layout-figures-bad
+	  register-audit register-audit-bad layout-figures-bad header-proof header-proof-bad
 
 lint:
 	verilator --lint-only -Wall -Wno-fatal --top-module tte $(RTL_FILES) tb/models/*.sv

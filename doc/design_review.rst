@@ -219,8 +219,10 @@ Specification. A bench run is named by its test plusarg (for example
      - The intake queues 14 headers, and rx_ready falls while five or more
        wait, which leaves room for the headers of every frame already
        accepted. Only a header of bad length is dropped at the queue. An
-       assertion in the RTL fails any run in which a header finds no room.
-     - bench ``backpressure`` (cut one-beat fragments)
+       assertion in the RTL fails any run in which a header finds no room,
+       and a proof shows that no input sequence makes it fail.
+     - bench ``backpressure`` (cut one-beat fragments); ``make
+       header-proof``
    * - P3
      - A core reset cleared the BIST pass bit and records in the edge that
        cleared done, while the TAP still saw done for two tck edges, so a

@@ -1,0 +1,1 @@
+s/^\(  localparam int SPILL_DEPTH *= \)10;/\19;/

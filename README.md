@@ -148,10 +148,13 @@ Open:
   the flow is not shown to repeat between build folders.
 - Register bits that nothing reads are not audited, and the context
   memory's BIST record keeps address bits 7:6.
-- The bound of 14 header entries assumes that the header service can
-  stop entirely while rx_ready falls. The bench's bursts of up to 40
-  one-beat fragments pass, and the RTL asserts in every run that a header
-  always finds room. No proof covers the bound.
+- The bound of 14 header entries is proved (`make header-proof`) with
+  the units off the path from rx_valid to the header queue, the lookup
+  and context memories and init_done left free, so the proof holds in
+  the full design. It has no margin: with 13 entries the proof fails.
+  Whether the full design can fill all 14 is not shown. The failing case
+  (`make header-proof-bad`) is a bounded search that finds its
+  counterexample at step 46.
 
 ## Use
 
@@ -163,7 +166,8 @@ Verilog and KLayout, with the ASAP7 platform of the flow.
 | command | what it does |
 |---|---|
 | `make` | synthesis, floorplan, power grid and placement, the placement checks and the four-state reset check |
-| `make ci` | the test command: lint and `signoff run --only lock,design,bench,mutants,coverage` beside the flow through placement with scan stitching in build/ci (global placement without its timing-driven pass), then `signoff run --early` on that placed database beside the reset check, the placement and scan chain checks, the register audit and their failing cases, and the failing case of the layout figures |
+| `make ci` | the test command: lint and `signoff run --only lock,design,bench,mutants,coverage` beside the flow through placement with scan stitching in build/ci (global placement without its timing-driven pass), then `signoff run --early` on that placed database beside the reset check, the placement and scan chain checks, the register audit and their failing cases, the failing case of the layout figures, and the header queue proof with its failing case |
+| `make header-proof` | proof (ABC pdr, unbounded) that the fragment header queue never overflows; `make header-proof-bad` must find a counterexample with one spill entry fewer |
 | `make bench` | the testbench runs through signoff |
 | `make model` | the Murphi models of the reassembly protocol (outside CI; needs the Debian package rumur) |
 | `make grt`, `make route` | the flow up to global routing, and detailed routing from the saved global route (about 2 hours and 43 GB at 10 threads) |
