@@ -548,3 +548,21 @@ measures them has run.
      - 0 router violations; sign-off drc 3 of 3
      - 18,078 um2 of cells with taps, 59% with the macros
      - Run of record R20 and its sign-off S20
+   * - R21
+     - make signoff SIGNOFF_FLAGS=--record on a clean clone of 04d277d (slew repair at global route with a 30% margin, nets over 48 loads split): stopped in the detailed route's third pass (2,776 violations) when the machine stopped; its reports up to global route equal R22's
+     - -37.4 at global route
+     - -0.245 at global route
+     - 0.0 at global route
+     - 0
+     - not run
+     - 30,985 (56%) after placement
+     - Run of record R22 and its sign-off S22
+   * - R22
+     - make cts, then make signoff SIGNOFF_FLAGS=--record at c4eec76 with an empty build folder; detailed route 0 violations after 4 h 11 min; ECO, final stage and sign-off S22 not read
+     - -37.4 at global route
+     - -0.245 at global route
+     - 0.0 at global route
+     - 0
+     - 0 router violations
+     - 30,985 (56%) after placement
+     - Run of record R22

@@ -15,8 +15,8 @@ each receive slice.
 
 Release **1.1** is **signed off**: its sign-off of record gives SIGNOFF
 PASS with nothing pending. The RTL of the current commit is not: it mends
-three faults found since (design review P1 to P3); its layout R20 does
-not sign off yet (Current work).
+three faults found since (design review P1 to P3). Its layout R20 failed
+the sign-off, and R22 has not reached it yet (Current work).
 
 Release 1.1 is the layout of run R19 at commit 4ee8ab1: RTL, constraints,
 flow scripts and sign-off configuration. R19 is one `make signoff` on a
@@ -119,21 +119,34 @@ commits 9b7d160 to a67962e):
   copies loaded in the cycle after done is set.
 
 On the current commit the bench passes 17 of 17 items (`make bench`).
-Run R20, one `make signoff SIGNOFF_FLAGS=--record` on a clean clone of
-commit 83d0b2f with an empty build folder, laid this RTL out to GDS; its
-sign-off S20 did not end, and had failed by then (R20 record). The electrical check fails on
-the signal slew limit at FF: 12 input pins of one net of 64 loads in
-u_regs (net13300, driven by a BUFx10 at one corner of its loads) reach up
-to 328.1 ps against 320 ps, in every mode; SS and TT are within the limit.
-Its mend changes the routing, which costs a full detailed route (about two
-hours, E12), so it is the next layout's first item, together with a check
-of signal slew at the fast corner in the flow. Until a layout of this RTL
-signs off, the figures in this README's tables, the integration notes and
-the Scan chains document stay release 1.1's; the Specification's measured
-size and flip-flops by unit are R20's.
+Its first layout, R20, failed the sign-off's electrical check on the signal
+slew limit at FF, on one net of 64 loads in u_regs (R20 record). The flow
+now splits nets over 48 loads at global route, repairs slew there with a
+30% margin and counts slew pins at both corners (commit 04d277d).
+
+Run R22 lays out the current commit with that flow (R22 record). Its
+global route has no overflow and no pin over the slew limit at either
+corner, but misses setup at SS by 37.4 ps (TNS -244.6 ps), where R20 met
+it. The last hold repair of that stage put a hold cell (HB4xp67, R flavour)
+on a net that feeds both a scan input and six functional paths of
+u_ingress. In an STA session of the saved database, the same cell in the
+SL flavour leaves +24.2 ps on the worst of them and +33.3 ps of shift hold
+at FF on the scan input. The threshold-flavour ECO after routing makes
+such swaps, so the run went on. Its detailed route ended with 0 violations; its ECO and sign-off results
+were not read when this was written. Until a
+layout of this RTL signs off, the figures in this README's tables, the
+integration notes and the Scan chains document stay release 1.1's, and the
+Specification's measured size and flip-flops by unit are R20's.
 
 Open:
 
+- Hold repair at global route with the test controls free can delay a
+  functional load that shares its net with a scan input (R22 record).
+  Hold cells for a scan input should drive that input alone.
+- R22 ran on a machine whose cores run at 2.0 GHz, where the stages took
+  1.2 to 2 times as long as in R21 (R22 record). The flow to GDS with
+  the sign-off then takes about nine hours, so a layout's stages are best
+  kept in a build folder that outlives the machine's restarts.
 - Hold is met by a small margin: +1.5 ps at FF in S19 on rx_eop to
   u_ingress.rxq_eop (an input port path), +0.78 ps in release 1.0. A
   larger hold margin at the fast corner before routing is the fix to try.
