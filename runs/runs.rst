@@ -556,7 +556,7 @@ measures them has run.
      - 0
      - not run
      - 30,985 (56%) after placement
-     - Run of record R22 and its sign-off S22
+     - Run of record R22
    * - R22
      - make cts, then make signoff SIGNOFF_FLAGS=--record at c4eec76 with an empty build folder; detailed route 0 violations after 4 h 11 min; ECO, final stage and sign-off S22 not read
      - -37.4 at global route
