@@ -127,5 +127,9 @@ Violations after each detailed route pass: 37,367, 4,314, 2,995, 82, 7, 5, 5 and
 What was not run
 ----------------
 
-The threshold-flavour ECO's and the final stage's reports were not read, and S22, make handoff and the layout picture were not reached in this record. The build folder keeps the saved stages for the next make.
+The threshold-flavour ECO's and the final stage's reports were not read,
+and S22, make handoff and the layout picture were not reached in this
+record. The machine stopped before they were read, and R22's build folder
+was lost with it, so R22 has no sign-off. R23 lays out the same RTL, flow
+and configuration again (R23 record).
 
