@@ -558,7 +558,7 @@ measures them has run.
      - 30,985 (56%) after placement
      - Run of record R22
    * - R22
-     - make cts, then make signoff SIGNOFF_FLAGS=--record at c4eec76 with an empty build folder; detailed route 0 violations after 4 h 11 min; ECO, final stage and sign-off S22 not read
+     - make cts, then make signoff SIGNOFF_FLAGS=--record at c4eec76 with an empty build folder; detailed route 0 violations after 4 h 11 min; ECO, final stage and sign-off S22 not read, and the build folder lost with the machine
      - -37.4 at global route
      - -0.245 at global route
      - 0.0 at global route
@@ -566,3 +566,12 @@ measures them has run.
      - 0 router violations
      - 30,985 (56%) after placement
      - Run of record R22
+   * - R23
+     - make cts, then make signoff SIGNOFF_FLAGS=--record at e89aaab (R22's inputs) with an empty build folder, to GDS, the own checks (all passed) and hand-off; sign-off S23 passed 21 checks and had not ended when the machine stopped, and the build folder was lost with it
+     - +20.2 after the ECO (flow's extraction; -23.1 routed, -37.4 at global route)
+     - 0
+     - +4.7 at the fast corner in shift (flow's extraction in the ECO); sign-off slack passed 102 of 102, figures not read
+     - 0
+     - 0 router violations; sign-off drc 3 of 3
+     - 18,187 um2 of cells with taps, 59% with the macros
+     - Run of record R23
