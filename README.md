@@ -16,7 +16,7 @@ each receive slice.
 Release **1.1** is **signed off**: its sign-off of record gives SIGNOFF
 PASS with nothing pending. The RTL of the current commit is not: it mends
 three faults found since (design review P1 to P3). Its layout R20 failed
-the sign-off, and R22 has not reached it yet (Current work).
+the sign-off, and the sign-off of R23 did not end (Current work).
 
 Release 1.1 is the layout of run R19 at commit 4ee8ab1: RTL, constraints,
 flow scripts and sign-off configuration. R19 is one `make signoff` on a
@@ -124,19 +124,19 @@ slew limit at FF, on one net of 64 loads in u_regs (R20 record). The flow
 now splits nets over 48 loads at global route, repairs slew there with a
 30% margin and counts slew pins at both corners (commit 04d277d).
 
-Run R22 lays out the current commit with that flow (R22 record). Its
-global route has no overflow and no pin over the slew limit at either
-corner, but misses setup at SS by 37.4 ps (TNS -244.6 ps), where R20 met
-it. The last hold repair of that stage put a hold cell (HB4xp67, R flavour)
-on a net that feeds both a scan input and six functional paths of
-u_ingress. In an STA session of the saved database, the same cell in the
-SL flavour leaves +24.2 ps on the worst of them and +33.3 ps of shift hold
-at FF on the scan input. The threshold-flavour ECO after routing makes
-such swaps, so the run went on. Its detailed route ended with 0 violations; its ECO and sign-off results
-were not read when this was written. Until a
-layout of this RTL signs off, the figures in this README's tables, the
-integration notes and the Scan chains document stay release 1.1's, and the
-Specification's measured size and flip-flops by unit are R20's.
+Runs R22 and R23 lay out the current commit with that flow (R22 and R23
+records). Their global route has no overflow and no pin over the slew
+limit at either corner, but misses setup at SS by 37.4 ps (TNS
+-244.6 ps), where R20 met it. The last hold repair of that stage put a
+hold cell (HB4xp67, R flavour) on a net that feeds both a scan input and
+six functional paths of u_ingress. The threshold-flavour ECO after
+routing took setup from -23.1 ps to +20.2 ps at SS in R23. R23 reached GDS
+with 0 router violations, its own checks and hand-off passed, and its
+sign-off S23 passed the 21 checks it reported before the machine stopped
+and took the build folder with it; S23 has no verdict. Until a layout of
+this RTL signs off, the figures in this README's tables, the integration
+notes and the Scan chains document stay release 1.1's; the
+Specification's measured size and flip-flops by unit are R23's.
 
 Open:
 
@@ -147,6 +147,12 @@ Open:
   1.2 to 2 times as long as in R21 (R22 record). The flow to GDS with
   the sign-off then takes about nine hours, so a layout's stages are best
   kept in a build folder that outlives the machine's restarts.
+- The final report of R23 reads a clock slew of 61.3 ps at TT on one
+  pin, the input of a BUFx8 leaf buffer below the clock gate of
+  u_frag.beat_fire, driven by a BUFx24 in the L flavour (R23 record).
+  The sign-off's limit of 60 ps is on register and macro clock pins, but
+  the tree should meet it on every pin: a faster flavour for that driver
+  in the threshold-flavour ECO is the fix to try.
 - Hold is met by a small margin: +1.5 ps at FF in S19 on rx_eop to
   u_ingress.rxq_eop (an input port path), +0.78 ps in release 1.0. A
   larger hold margin at the fast corner before routing is the fix to try.
