@@ -134,9 +134,10 @@ routing took setup from -23.1 ps to +20.2 ps at SS in R23. R23 reached GDS
 with 0 router violations, its own checks and hand-off passed, and its
 sign-off S23 passed the 21 checks it reported before the machine stopped
 and took the build folder with it; S23 has no verdict. Until a layout of
-this RTL signs off, the figures in this README's tables, the integration
-notes and the Scan chains document stay release 1.1's; the
-Specification's measured size and flip-flops by unit are R23's.
+this RTL signs off, the figures in this README's tables and the
+integration notes stay release 1.1's. The Specification's measured size
+and flip-flops by unit are R23's, and the Scan chains document equals the
+description that R23's own checks wrote from its final layout.
 
 Open:
 
