@@ -575,3 +575,12 @@ measures them has run.
      - 0 router violations; sign-off drc 3 of 3
      - 18,187 um2 of cells with taps, 59% with the macros
      - Run of record R23
+   * - R24
+     - make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12 NUM_CORES=12 ROUTE_CORES=10 at e89aaab (R23's inputs) with an empty build folder on a 2.0 GHz machine; detailed route 0 violations after 4 h 32 min, 948,732 um of wire, 43.8 GB at peak, then stopped with the session in the ECO; sign-off S24 not reached
+     - -37.4 at global route
+     - -0.245 at global route
+     - 0.0 at global route
+     - 0
+     - 0 router violations
+     - 30,985 (56%) after placement
+     - Run of record R24

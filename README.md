@@ -133,8 +133,8 @@ six functional paths of u_ingress. The threshold-flavour ECO after
 routing took setup from -23.1 ps to +20.2 ps at SS in R23. R23 reached GDS
 with 0 router violations, its own checks and hand-off passed, and its
 sign-off S23 passed the 21 checks it reported before the machine stopped
-and took the build folder with it; S23 has no verdict. Until a layout of
-this RTL signs off, the figures in this README's tables and the
+and took the build folder with it; S23 has no verdict. R24 lays out the same commit again on an empty build folder (R24 record): its reports equal R23's up to the detailed route, which ended with 0 violations, and the session stopped before its ECO and sign-off. Until a
+layout of this RTL signs off, the figures in this README's tables and the
 integration notes stay release 1.1's. The Specification's measured size
 and flip-flops by unit are R23's, and the Scan chains document equals the
 description that R23's own checks wrote from its final layout.
@@ -144,10 +144,14 @@ Open:
 - Hold repair at global route with the test controls free can delay a
   functional load that shares its net with a scan input (R22 record).
   Hold cells for a scan input should drive that input alone.
-- R22 ran on a machine whose cores run at 2.0 GHz, where the stages took
-  1.2 to 2 times as long as in R21 (R22 record). The flow to GDS with
-  the sign-off then takes about nine hours, so a layout's stages are best
-  kept in a build folder that outlives the machine's restarts.
+- R22 and R24 ran on machines whose cores run at 2.0 GHz, where the
+  stages took 1.2 to 2 times as long as in R21 and R23 (R22 and R24
+  records). The flow to GDS with the sign-off then takes about nine
+  hours, so a layout's stages are best kept in a build folder that
+  outlives the machine's restarts. The detailed route takes half of it:
+  37,367 violations after its first pass, 23,737 of them on M2 and V2
+  (R24 record). Moving global route demand off M2 is the change to try
+  for a shorter route, with a new layout and sign-off after it.
 - The final report of R23 reads a clock slew of 61.3 ps at TT on one
   pin, the input of a BUFx8 leaf buffer below the clock gate of
   u_frag.beat_fire, driven by a BUFx24 in the L flavour (R23 record).
