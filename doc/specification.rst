@@ -712,17 +712,17 @@ of it at the start.
    ===============================  ==============  ===============================  =========
    figure                           first estimate  measured                         run
    ===============================  ==============  ===============================  =========
-   cells after synthesis            43,100          97,460                           R23
-   sequential cells                                 25,413                           R23
-   hold cells                       about 7,800     3,510                            R23
-   cells in the final netlist,      about 50,000    108,017                          R23
+   cells after synthesis            43,100          97,460                           R24
+   sequential cells                                 25,413                           R24
+   hold cells                       about 7,800     3,510                            R24
+   cells in the final netlist,      about 50,000    108,017                          R24
    without fill and taps
    cell area at the floorplan,      7,200 µm²       14,925 µm²                       P8
    scan cells counted
-   cell area in the final layout,                   18,187 µm²                       R23
+   cell area in the final layout,                   18,187 µm²                       R24
    taps counted
-   core                             284 × 142 µm    332.64 × 166.32 µm               R23
-   utilization                      54%             53.3% at the floorplan, 56%      P8, R23
+   core                             284 × 142 µm    332.64 × 166.32 µm               R24
+   utilization                      54%             53.3% at the floorplan, 56%      P8, R24
                                                     after placement, 59% final
    ===============================  ==============  ===============================  =========
 
@@ -834,9 +834,9 @@ ahead of the realigner, and the scrubber keeps a creation tick for each of the
 64 contexts. These stores hold 11,625 flip-flops, 46% of the total. Every
 stored bit is a scan flip-flop of 0.36 µm² with its share of a read
 multiplexer, and the sequential cells take 9,267 µm², 51% of the cell area of
-the final layout (R23).
+the final layout (R24).
 
-.. table:: Flip-flops by unit (final netlist of R23)
+.. table:: Flip-flops by unit (final netlist of R24)
 
    ==================  ==========  =================================================
    unit                flip-flops  largest stores
