@@ -8,26 +8,27 @@ terminated stream to the classifier on its east edge, and has its register
 port, TAP, clocks, resets and test controls on its south edge. The block is
 supplied only through its M9 straps, from bumps directly above it.
 
-The block is signed off as release 1.1: run R19 with its sign-off S19
-gives SIGNOFF PASS with nothing pending (see the README). ``make handoff``
-built and read back every view of R19. Figures marked R19 come from R19's
-final database, its DEF, its abstract and its hand-off views, and figures
-marked S19 from its sign-off. The pins of R19 are those of release 1.0
-(R16 and R15), compared pin by pin from the DEF files.
+These notes describe run R24, the layout of the RTL that mends design
+review P1 to P3, and its sign-off S24, which gives SIGNOFF PASS with
+nothing pending (see the README). ``make handoff`` built and read back
+every view of R24. Figures marked R24 come from R24's final database, its
+DEF, its abstract and its hand-off views, and figures marked S24 from its
+sign-off. ``make handoff-figures`` prints the same edge, layer,
+direction, bit count and first and last position for every port of R24
+as for release 1.1 (R19), whose pins are those of release 1.0. R19's DEF
+is not at hand, so R24's pins have not been compared with it pin by pin.
 
-The RTL after release 1.1 mends three faults (design review P1 to P3). Its
-ports are those of release 1.1, but rx_ready can also fall while five or
-more fragment headers wait in the reassembly intake, and REASM_DONE counts
-when readout has read a datagram's last beat (Specification, Pipeline and
-latency, Completion and readout). That RTL has not been laid out yet, so
-every figure below is still release 1.1's.
+Against release 1.1 the ports are the same, but rx_ready can also fall
+while five or more fragment headers wait in the reassembly intake, and
+REASM_DONE counts when readout has read a datagram's last beat
+(Specification, Pipeline and latency, Completion and readout).
 
 Views
 =====
 
 ``make handoff`` writes the views of the final layout into build/handoff and
 reads them back in plain sta, stopping on an unmatched constraint or a port
-or arc missing from a view. On the R19 layout each view has 662 pins and
+or arc missing from a view. On the R24 layout each view has 662 pins and
 970 arcs.
 
 .. table:: Hand-off views
@@ -55,10 +56,10 @@ or arc missing from a view. On the R19 layout each view has 662 pins and
 The port budget reference register differs between corners, so the
 constraints come one file a corner. The timing models leave out the board
 driver that the block's own constraints assume, and their clock tree paths
-read 9 to 20 ps shorter at SS than the insertion delays given under Clocks
-(R19, rising edge: core_clk 296.6 and 430.5 ps against 305.6 and 441.2,
-reg_clk 132.1 and 144.3 against 149.0 and 164.5, tck 218.6 and 253.7
-against 227.6 and 264.5, least and most).
+read 9 to 21 ps shorter at SS than the insertion delays given under Clocks
+(R24, rising edge: core_clk 308.4 and 433.7 ps against 317.4 and 444.4,
+reg_clk 131.5 and 145.2 against 149.1 and 166.0, tck 200.4 and 231.6
+against 209.3 and 242.2, least and most).
 
 Placement
 =========
@@ -66,7 +67,7 @@ Placement
 Outline
 -------
 
-.. table:: Outline (R19)
+.. table:: Outline (R24)
 
    ===================  ===========================================================
    figure               value
@@ -93,7 +94,7 @@ the bits of a bus are not in bit order and are interleaved with the other
 ports of the window, so the position of each bit must be taken from the
 abstract. The north edge has no pins.
 
-.. table:: West edge, M4 at x = 0 (R19)
+.. table:: West edge, M4 at x = 0 (R24)
 
    ========  ===  ====  ==================
    port      dir  bits  y (µm)
@@ -106,7 +107,7 @@ abstract. The north edge has no pins.
    rx_bytes  in   5     82.956 to 83.340
    ========  ===  ====  ==================
 
-.. table:: East edge, M4 at x = 336.96 µm (R19)
+.. table:: East edge, M4 at x = 336.96 µm (R24)
 
    ========  ===  ====  ==================
    port      dir  bits  y (µm)
@@ -120,7 +121,7 @@ abstract. The north edge has no pins.
    tx_bytes  out  5     79.020 to 79.404
    ========  ===  ====  ==================
 
-.. table:: South edge, M5 at y = 0 (R19)
+.. table:: South edge, M5 at y = 0 (R24)
 
    ==========  ===  ====  ==========================================
    port        dir  bits  x (µm)
@@ -155,8 +156,8 @@ micrometres of the edge.
 Keep-outs
 ---------
 
-The abstract obstructs M1 to M7 over the die from y = 0 to 169.349 µm (R19),
-and gives the M8 and M9 straps of VDD and VSS as pins. A strip of 1.29 µm along
+The abstract obstructs M1 to M7 over the die from y = 0 to 169.079 µm (R24),
+and gives the M8 and M9 straps of VDD and VSS as pins. A strip of 1.56 µm along
 the north edge is left open by the abstract, although no shape of the block
 lies in it. The chip should treat the whole outline as blocked on
 M1 to M9 and route nothing over the block. Pins are reached from outside the
@@ -167,20 +168,19 @@ cells. Supply uses the M1 and M2 rails, M5, M8 and M9. The Pad layer is not
 used. The layout defines no blockages, so the obstruction of the abstract is
 the only keep-out that the chip sees. The wire lengths below, the
 outline, the pins and the straps are those that ``make handoff-figures``
-prints from the final DEF and the abstract; the pins of R19 equal those of
-R16 and R15.
+prints from the final DEF and the abstract.
 
-.. table:: Signal wire length by layer (R19)
+.. table:: Signal wire length by layer (R24)
 
    =====  ==================
    layer  wire length (µm)
    =====  ==================
-   M2     154,460
-   M3     305,111
-   M4     217,254
-   M5     91,742
-   M6     161,497
-   M7     10,055
+   M2     151,847
+   M3     307,620
+   M4     216,265
+   M5     90,198
+   M6     170,556
+   M7     12,248
    =====  ==================
 
 Clocks and resets
@@ -190,7 +190,7 @@ core_clk (909 ps), reg_clk (4.0 ns) and tck (20 ns) are asynchronous to each
 other. Each clock port drives BUFx24 buffers at its pin (two for reg_clk),
 which root the block's own trees. The insertion delays below run from the port
 to the register and macro clock pins. The least and most values are for the
-rising edge on the R19 layout with the func constraints and the
+rising edge on the R24 layout with the func constraints and the
 BUFx4_ASAP7_75t_R driver that they assume, without on-chip variation derate,
 from an STA session of the hand-off netlist and parasitics
 (``make handoff-figures``). The mean is taken over the registers on port
@@ -199,26 +199,25 @@ paths, and it is the reference of every port budget.
 .. table:: Clock insertion delay (ps)
 
    ========  ======  ======================  =================  ======================
-   clock     corner  least (R19)             mean at the port   most (R19)
-                                             registers (R19)
+   clock     corner  least (R24)             mean at the port   most (R24)
+                                             registers (R24)
    ========  ======  ======================  =================  ======================
-   core_clk  SS      305.6                   388.4              441.2
-   core_clk  TT      232.4                   293.7              340.0
-   core_clk  FF      189.9                   239.8              281.8
-   reg_clk   SS      149.0                   157.4              164.5
-   reg_clk   TT      108.5                   114.4              121.9
-   reg_clk   FF      86.1                    90.9               98.7
-   tck       SS      227.6                   243.9              264.5
-   tck       TT      171.7                   183.0              199.1
-   tck       FF      140.2                   148.9              162.2
+   core_clk  SS      317.4                   392.9              444.4
+   core_clk  TT      238.4                   296.7              334.9
+   core_clk  FF      193.3                   242.0              273.3
+   reg_clk   SS      149.1                   158.5              166.0
+   reg_clk   TT      108.2                   115.0              122.0
+   reg_clk   FF      85.8                    91.2               98.7
+   tck       SS      209.3                   229.3              242.2
+   tck       TT      158.9                   172.6              181.1
+   tck       FF      131.0                   140.8              147.4
    ========  ======  ======================  =================  ======================
 
-The least core_clk delay is at the flip-flop u_frag.w_word[22] at SS and TT,
-and at FF at the clock pin of the macro u_buffer.u_bank3_hi, whose load comes
-from the typical-only view at every corner (an estimate). The most is at a
-flip-flop of the BIST compare registers of u_buffer
-(u_buffer.u_bank1_hi.check_byte_pattern_q[15]) at every corner. The means
-equal the sign-off's clock arrivals of S19.
+The least core_clk delay is at the clock pin of the context memory macro
+(u_frag.u_context.u_macro) at every corner. Its load comes from the
+typical-only view at every corner, so that figure is an estimate. The most is at the
+flip-flop u_readout.meta_ttype[0] at SS and TT and u_readout.meta_tag[0]
+at FF. The means equal the sign-off's clock arrivals of S24.
 
 core_rst_n, reg_rst_n and trst_n are active low. core_rst_n and reg_rst_n pass
 through two-flop synchronizers in every mode, and trst_n resets
@@ -282,31 +281,33 @@ BUFx4_ASAP7_75t_R, and every output drives 4 fF.
 
    ============================  ========  ===================  ============  ============  ========
    ports                         clock     outside the block    setup slack,  hold slack,   mode
-                                           (max)                SS (R19)      FF (R19)
+                                           (max)                SS (R24)      FF (R24)
    ============================  ========  ===================  ============  ============  ========
-   rx_valid, rx_sop, rx_eop,     core_clk  360 ps               205.2 ps      1.5 ps        func
+   rx_valid, rx_sop, rx_eop,     core_clk  360 ps               183.8 ps      4.8 ps        func
    rx_bytes, rx_data
-   rx_ready                      core_clk  360 ps               229.7 ps      123.7 ps      func
-   tx_valid, tx_sop, tx_eop,     core_clk  410 ps               216.3 ps      36.4 ps       func
+   rx_ready                      core_clk  360 ps               216.3 ps      133.4 ps      func
+   tx_valid, tx_sop, tx_eop,     core_clk  410 ps               156.8 ps      23.7 ps       func
    tx_bytes, tx_data, tx_meta
-   tx_ready                      core_clk  410 ps               40.6 ps       17.6 ps       func
-   reg_rst_n, reg_req, reg_we,   reg_clk   2.0 ns               1,635.8 ps    24.2 ps       func
+   tx_ready                      core_clk  410 ps               41.6 ps       27.3 ps       func
+   reg_rst_n, reg_req, reg_we,   reg_clk   2.0 ns               1,643.8 ps    21.8 ps       func
    reg_addr, reg_wdata
-   reg_ack, reg_rdata            reg_clk   2.0 ns               1,822.0 ps    42.4 ps       func
-   core_rst_n                    core_clk  454.5 ps             122.1 ps      22.5 ps       func
-   core_rst_n                    core_clk  454.5 ps             122.2 ps      22.1 ps       capture
-   test_mode, scan_en            core_clk  5.0 ns               4,238.8 ps    17.4 ps       shift
-   scan_in                       core_clk  5.0 ns               4,711.5 ps    9.8 ps        shift
-   scan_out                      core_clk  5.0 ns               4,674.4 ps    77.1 ps       shift
-   trst_n, tms, tdi              tck       10 ns                9,534.6 ps    25.1 ps       tap
-   tdo                           tck fall  10 ns                9,832.2 ps    52.3 ps       tap
+   reg_ack, reg_rdata            reg_clk   2.0 ns               1,832.4 ps    41.2 ps       func
+   core_rst_n                    core_clk  454.5 ps             116.1 ps      40.5 ps       func
+   core_rst_n                    core_clk  454.5 ps             115.9 ps      42.7 ps       capture
+   test_mode, scan_en            core_clk  5.0 ns               4,234.0 ps    16.0 ps       shift
+   scan_in                       core_clk  5.0 ns               4,719.8 ps    14.5 ps       shift
+   scan_out                      core_clk  5.0 ns               4,701.9 ps    71.7 ps       shift
+   trst_n, tms, tdi              tck       10 ns                9,359.4 ps    37.0 ps       tap
+   tdo                           tck fall  10 ns                9,849.9 ps    44.0 ps       tap
    ============================  ========  ===================  ============  ============  ========
 
-The margins come from ``make handoff-figures``: an STA session of R19's
+The margins come from ``make handoff-figures``: an STA session of R24's
 hand-off netlist and parasitics for each mode and corner, with the block's
 constraints read after the parasitics, as the sign-off reads them. The
-hold margin of the ingress inputs, 1.5 ps at FF on rx_eop, is the block's
-worst hold slack in S19.
+hold margin of the ingress inputs, 4.8 ps at FF on rx_data[151], is the
+smallest of the port margins. S24 gives the block's worst hold slack as
++5.0 ps at FF on a path inside u_frag, so the sign-off reads that input
+path at least 0.2 ps more favourably than this session.
 
 With 27 ps of setup uncertainty, the block keeps 522 ps of the ingress cycle
 and 472 ps of the egress cycle. tx_ready is the tightest port, because it
@@ -318,11 +319,12 @@ The mean is a fair reference only while the port registers stand close to it.
 Sign-off requires each of them within 5% of the period of the mean (45.45 ps
 for core_clk). The synchronizers stay in the reset path in every mode (design
 review L1), so core_rst_n and reg_rst_n reach only the synchronizers' first
-stage. In S19 the largest distance from the mean is 32.2 ps at SS for
-core_clk in every at-speed mode, capture included, at the first stage of
-the core reset synchronizer. The threshold-flavour ECO of the flow holds
-every port register of func mode within 38 ps of the mean by swapping the
-flavour of its clock buffers.
+stage. In S24 the largest distance from the mean is 34.0 ps at SS for
+core_clk in every at-speed mode, capture included, at u_egress.tx_data[60],
+over 575 port registers. The threshold-flavour ECO of the flow measures
+the 381 port registers of the timed port paths of func mode and swaps the
+flavour of the clock buffers of any that lies more than 38 ps from the
+mean. In R24 none did (13.5 ps at most).
 
 Power
 =====
@@ -337,7 +339,7 @@ a pitch of 8 µm for each net. VDD and VSS alternate every 4 µm on M8 and M9.
 M8 runs east to west and M9 north to south. In the abstract the M8 and M9
 straps are pins, and the top connects to those of M9.
 
-.. table:: Supply straps (R19)
+.. table:: Supply straps (R24)
 
    =====  =====  ======  ========  ===============================  =================
    layer  net    straps  width     centres (µm)                     extent (µm)
@@ -375,16 +377,16 @@ cell pins, so it belongs wholly to the block's own grid. The drop in the
 package, the bumps and anything above M9 is outside this figure and must be
 held by the chip.
 
-.. table:: Power and static drop (S19, estimates)
+.. table:: Power and static drop (S24, estimates)
 
    ==========================  ========  =====================  =====================
    workload                    power     VDD drop               VSS drop
    ==========================  ========  =====================  =====================
-   traffic at 1.1 GHz, TT      89.7 mW   1.89% (13.2 mV)        2.24% (15.7 mV)
-   scan shift at 100 MHz, TT   44.7 mW   0.83%                  1.10%
+   traffic at 1.1 GHz, TT      89.6 mW   1.93% (13.5 mV)        2.37% (16.6 mV)
+   scan shift at 100 MHz, TT   45.5 mW   0.84%                  1.11%
    ==========================  ========  =====================  =====================
 
-Of the 89.7 mW, 64.2 mW is in the macros and 1.7 mW is leakage. The average
+Of the 89.6 mW, 64.2 mW is in the macros and 1.7 mW is leakage. The average
 supply current of one instance on the traffic workload is 128 mA, an average
 of 11.6 mA for each VDD bump. The scan shift figures come from the shift run
 of the same ``make signoff`` (power and drop checks alone, on the scan shift
@@ -396,25 +398,25 @@ Test
 Scan
 ----
 
-Scan covers the 23,611 flip-flops of core_clk and reg_clk in eight chains,
-from scan_in[i] to scan_out[i]. Chains 2, 5 and 7 hold 2,952 flip-flops and the
-others 2,951 (R19). Chain 3 runs core_clk, reg_clk and core_clk again, with the
+Scan covers the 25,081 flip-flops of core_clk and reg_clk in eight chains,
+from scan_in[i] to scan_out[i]. Chain 7 holds 3,136 flip-flops and the
+others 3,135 (R24). Chain 3 runs core_clk, reg_clk and core_clk again, with the
 lockup latches scan_lockup_3_0 and scan_lockup_3_1 where it changes clock. The
 330 flip-flops of the TAP are not scanned. The order, ends and inversion count
 of every chain are given in the Scan chains document, which is generated from
-the R19 layout.
+the R24 layout.
 
 A shift runs with test_mode and scan_en high, trst_n low, and core_clk and
 reg_clk driven from one tester clock with a common edge. The shift mode is
-timed at 10 ns (100 MHz), and a full load takes 2,952 cycles. A bit leaves
+timed at 10 ns (100 MHz), and a full load takes 3,136 cycles. A bit leaves
 scan_out after as many cycles as its chain has flip-flops, inverted when the
-chain's inversion count is odd (chains 0, 1, 3, 4 and 6 in R19), because the
+chain's inversion count is odd (chains 0 to 6 in R24), because the
 scan flip-flops have only an inverted output. Hold is met in every mode in
-S19, with a worst slack of +1.5 ps at FF in shift mode.
+S24, with a worst slack of +5.0 ps at FF in shift mode.
 
 A capture runs with scan_en low and test_mode high. The capture mode times it
-at speed, and S19 meets setup in that mode at every corner (+20.0 ps at
-SS). The project's own simulations of the final netlist (R19) shift 3,024
+at speed, and S24 meets setup in that mode at every corner (+20.2 ps at
+SS). The project's own simulations of the final netlist (R24) shift 3,208
 cycles through all eight chains, and capture with one cycle of the 100 MHz
 tester clock and reg_clk held low. At-speed capture has therefore
 been timed but not simulated.
@@ -444,9 +446,9 @@ the BIST).
    ===========================================================  ======  ==========================
    march engine, from START in the core domain to DONE          23,045  Specification (Memory
                                                                         BIST)
-   through the TAP, Update-DR of START to the first Capture-DR  23,180  S19, bench on RTL
+   through the TAP, Update-DR of START to the first Capture-DR  23,180  S24, bench on RTL
    that reads DONE
-   the same on the final netlist                                23,114  R19, project's BIST
+   the same on the final netlist                                23,114  R24, project's BIST
                                                                         simulation
    limit                                                        30,000  Specification
    ===========================================================  ======  ==========================
@@ -454,7 +456,7 @@ the BIST).
 A run through the TAP takes about 21 µs at 1.1 GHz. Every instance answers
 IDCODE with 0x17E5_A0FB. tdo is driven low outside Shift-IR and Shift-DR,
 so the four TAPs must be chained or selected and never joined directly. The
-bist mode meets setup and hold at every corner in S19.
+bist mode meets setup and hold at every corner in S24.
 
 Estimates
 =========
@@ -465,7 +467,8 @@ derate each way. The figures below rest on that view and are estimates:
 * the power and static drop under Power, which also rest on the macro power
   that the Specification assumes,
 * every slack of a path to or from a macro pin, in every mode,
-* the least core_clk insertion delay at FF, at the clock pin of a buffer macro.
+* the least core_clk insertion delay at every corner, at the clock pin of the
+  context memory macro.
 
 No port path passes a macro, so the port budgets and their margins do not
 rest on that view.

@@ -576,11 +576,11 @@ measures them has run.
      - 18,187 um2 of cells with taps, 59% with the macros
      - Run of record R23
    * - R24
-     - make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12 NUM_CORES=12 ROUTE_CORES=10 at e89aaab (R23's inputs) with an empty build folder on a 2.0 GHz machine; detailed route 0 violations after 4 h 32 min, 948,732 um of wire, 43.8 GB at peak, then stopped with the session in the ECO; sign-off S24 not reached
-     - -37.4 at global route
-     - -0.245 at global route
-     - 0.0 at global route
+     - make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12 NUM_CORES=12 ROUTE_CORES=10 at e89aaab (R23's inputs) with an empty build folder on a 2.0 GHz machine, over two sessions through the build folder; reports equal R23's to GDS, own checks and hand-off passed; sign-off S24 SIGNOFF PASS, 28 checks passed, nothing pending
+     - +20.2 (S24; -23.1 routed, -37.4 at global route)
      - 0
-     - 0 router violations
-     - 30,985 (56%) after placement
-     - Run of record R24
+     - +5.0 at FF (S24)
+     - 0
+     - 0 router violations; sign-off drc 3 of 3
+     - 17,992 um2 of cells (S24), 59% with the macros
+     - Run of record R24 and its sign-off S24
